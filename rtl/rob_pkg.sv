@@ -17,7 +17,7 @@ package rob_pkg;
 
   // SCAN CHAINS
   localparam int BANK_SCAN_CHAINS = 10;
-  localparam int TAGGER_SCAN_CHAINS = 4;
+  localparam int TAGGER_SCAN_CHAINS = 6;
   localparam int TOP_OWN_SCAN_CHAINS = 20;
   localparam int TOP_SCAN_CHAINS = TOP_OWN_SCAN_CHAINS + LANES * BANK_SCAN_CHAINS + TAGGER_SCAN_CHAINS;
 

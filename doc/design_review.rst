@@ -1,0 +1,194 @@
+Variscite-ROB design review
+===========================
+
+The plan of Variscite-ROB was reviewed twice before design work, by readers
+who had only the requirements and the plan. They worked concrete cases through
+it and reported the faults that they could show. Findings R1 to R14 come from
+the first review and S1 to S5 from the second. Every case held for the plan as
+it then stood, and each fix is now part of *Variscite-ROB interface* and
+*Variscite-ROB plan*.
+
+Bench runs are runs of the top-level testbench. ``make model`` runs the
+Murphi models ``model/messages.m`` and ``model/bank_pipeline.m``. Layout runs
+marked "not yet run" have not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Each west lane shared eight credits over its four bank queues. With
+       ``enq_ready[2]`` low for 200 cycles, every lane's credits pile up in
+       its bank 2 queue within about 40 cycles and banks 0, 1 and 3 run dry.
+     - Credits per lane and bank (``fp_credit[15:0]``), eight for each queue.
+     - ``+test=backpressure``
+   * - R2
+     - serious
+     - No window and expected tag 100, then tags 100 and 101 back to back.
+       101 reads its word at the edge that writes 100's increment, gets X or
+       100, and opens a window whose head has already gone. 102 then opens a
+       second window for the bucket.
+     - B2 decides against the state at its own edge, with its own last
+       allocation, the drain's update of the same cycle and reads merged with
+       the write buffer.
+     - ``+test=bank_hazards`` (tags 7, 6, 5), ``model/bank_pipeline.m``
+   * - R3
+     - serious
+     - Head 100 with 101 parked. 100 cuts through, the drain releases 101 and
+       frees the window while the B1 hint of 102 still names it, so 102
+       parks in a dead window and is never released.
+     - A window closes only when its map is empty after both updates. B2
+       ignores a hinted window that is no longer valid and takes the
+       expected tag merged with the pending write-back.
+     - ``+test=bank_hazards`` (tags 101, 100, 102, 103),
+       ``model/bank_pipeline.m``
+   * - R4
+     - serious
+     - In one cycle the drain closes the window of bucket 5 (head write-back)
+       and B2 cuts through bucket 300. Both write expected-tag macro 0 at one
+       edge, one write is lost, and a later tag of that bucket waits a full
+       timeout.
+     - Every expected-tag write goes through the write buffer, which issues
+       one write a macro an edge. ``rob_sram_2p`` asserts against a read and
+       a write of one word at one edge.
+     - ``+test=bank_hazards``, and the assertion in every run
+   * - R5
+     - serious
+     - Tagger lane 0 asks for buckets 8 and 9 in consecutive cycles. The
+       write for 8 lands at the edge that reads the shared word for 9, the
+       macro returns X for the whole word, and a bypass keyed on the bucket
+       misses it. About 3 in 1,024 request pairs hit this, and the bank's
+       expected tags have the same case.
+     - Writes are issued only at edges that do not read the same word, and
+       every read merges the pending fields.
+     - ``+test=tagger`` (four-state), both models
+   * - R6
+     - serious
+     - Head h+1 parked. h cuts through, the drain picks h+1, and in the next
+       cycle B2 releases the in-order h+2 into the same output register
+       edge, so a descriptor is lost or h+2 overtakes h+1.
+     - The drain owns the output register in the cycle after its pick and B2
+       does not release into it. S1 and S4 now also keep in-window arrivals
+       off the output.
+     - ``+test=bank_hazards``, order property of ``model/bank_pipeline.m``
+   * - R7
+     - serious
+     - ``enq_ready[0]`` is low longer than the timeout while tag 5 of a
+       waiting window sits in the top's queue behind the stalled bank. The
+       timer skips 5, 6 leaves first and 5 is later judged LATE.
+     - Window timers stop while the bank holds no egress credit.
+     - ``+test=backpressure``
+   * - R8
+     - serious
+     - Every window is open. The arrival that needs a window waits at B1,
+       the descriptors that would fill the other windows' gaps queue behind
+       it, and every window leaves only by a full timeout.
+     - The window with the largest timer expires at once (FORCED), and the
+       arrival takes the window that frees.
+     - ``+test=full_table``, ``model/messages.m``
+   * - R9
+     - serious
+     - After a core reset alone in mid-traffic, a 128-cycle memory sweep held
+       off tag requests, which have no ready and must be answered within 8
+       cycles.
+     - No sweep. A valid flop for each macro word, cleared by reset, makes an
+       unwritten word read as zero.
+     - ``+test=core_reset``
+   * - R10
+     - serious
+     - The tagger touched the north edge, so the 620 north port buffers had
+       no top rows near their ports, and their nets would cross the tagger on
+       M7 (about 1,300 usable tracks for 1,240 wires).
+     - A strip of top rows at least 4 um wide along every die edge, with the
+       tagger below the north strip.
+     - placement run of ``rob_top`` (not yet run)
+   * - R11
+     - serious
+     - About 1,150 tagger macro inputs need 50 ps of hold. At about five
+       ``BUFx2`` an input, hold cells take 17% of the tagger's cell area
+       against 7%, and the ECO's 750 cells cannot add them later.
+     - HB delay cells allowed for hold, macro clock pins on the register
+       tree, and base hold repaired against the later 10 ps.
+     - hold repair of ``rob_tagger`` (not yet run)
+   * - R12
+     - minor
+     - Reserved M6 tracks are 0.192 um apart, and a stock 0.288 um M6 strap
+       covers one or two of them.
+     - Partition M6 straps are built from minimum-width wires on the free
+       tracks only.
+     - floorplan check in CI, supply wires against reserved tracks (not yet
+       run)
+   * - R13
+     - minor
+     - The core has raised its acknowledge and holds the read data when a
+       core reset clears both, while the ring's synchronizer already holds
+       the acknowledge. The ring then returns cleared data with status OK.
+     - A core reset during an open access ends it with status ABORTED, never
+       stale data with OK.
+     - ``+test=ring`` (``rst_n`` swept across an open read)
+   * - R14
+     - minor
+     - A core-register access takes several ring cycles and ``ring_in`` has
+       no ready, so words behind an open access have nowhere to wait.
+     - One access in flight on the ring. A request that reaches a node still
+       closing its last handshake waits inside the node.
+     - ``+test=ring`` (two accesses back to back)
+   * - S1
+     - serious
+     - Head 4 with 5 parked, then tags 4 and 6 back to back. 4 cuts through,
+       the drain picks 5 in the next cycle, and B2, which sees head 6,
+       releases 6 a cycle before the data of 5 reaches the output. The lane
+       sends 4, 6, 5.
+     - Every arrival for a bucket with a window parks, the head tag included.
+       Only the drain releases from a window.
+     - ``+test=bank_hazards`` (case 1), ``model/bank_pipeline.m``
+   * - S2
+     - serious
+     - Head 4 with 5 parked, then tags 4 and 21 back to back. With the drain
+       reading slot 5 and advancing the head, 21 is 15 ahead and parks in
+       slot 5 at the same edge. The read returns X and descriptor 5 is
+       corrupted.
+     - B2 holds one cycle when its slot write addresses the word that the
+       drain reads at that edge.
+     - ``+test=bank_hazards`` (case 2), ``model/bank_pipeline.m``
+   * - S3
+     - serious
+     - Bucket 1's counter holds 937 before a reset in mid-traffic. Bucket 0
+       of the same word asks first, and its masked write marks the word
+       valid, so bucket 1's first request returns 937 instead of 0. The
+       bank's expected tags fail the same way, so tagger and bank disagree.
+     - The first write to a word whose valid flop is clear writes all four
+       fields, with zero in those that have no new value.
+     - ``+test=core_reset`` (second reset)
+   * - S4
+     - serious
+     - Tags 1, 0, 3, 2 and so on for one bucket. B2 holds in every cycle in
+       which the drain owns the output, so each parked descriptor costs two
+       cycles and the block gives 2,667 descriptors per 1,000 cycles against
+       4,000. An in-order workload hides this.
+     - B2 keeps running while the drain releases. An in-order arrival with no
+       window opens one and parks in that cycle, so B2 holds only when no
+       window is free.
+     - ``+test=reorder`` (reorder_descriptors_per_kcycle)
+   * - S5
+     - serious
+     - No port shows when the block's reset starts or ends. A sender that
+       leaves reset later loses initial credits (all eight, and its lane
+       hangs), a sender that is not reset counts 16 credits for eight
+       entries, and one that sends into the reset loses the descriptor.
+     - Registered ``fp_link_up``, initial credits in cycles R+2 to R+9, and
+       a sender that holds its counts at zero while ``fp_link_up`` is low.
+     - ``+test=core_reset`` (link-up, credits cleared)
+
+The first review also checked these and found them sound: macro counts and
+word maps (40 macros at 48 windows), the cut-through and tag latencies
+against their limits, the five-cycle west credit loop against eight credits, macro
+paths with the 10% typical-only derate, port budgets against the mean clock
+arrival, reset order across the levels, scan chains on one clock each, the IR
+split, and the sign-off capacity (the largest level is about 60,000 cells).
