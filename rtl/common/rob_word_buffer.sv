@@ -1,0 +1,285 @@
+// Coalescing write buffer and word valid flags in front of one 128 x 64 macro.
+module rob_word_buffer #(
+  parameter int ENTRIES = 3
+) (
+  input  logic        clk,
+  input  logic        reset_n,                // synchronous
+
+  // FIELD WRITES
+  input  logic        write_valid [2],        // input 0 wins a field that both write
+  input  logic [6:0]  write_word  [2],
+  input  logic [1:0]  write_field [2],
+  input  logic [11:0] write_value [2],
+  output logic        full,                   // at most one write may come at the next edge
+
+  // MACRO READ AT THE COMING EDGE
+  input  logic        read_valid,
+  input  logic [6:0]  read_word,
+
+  // MERGE FOR THE WORD READ AT THE LAST EDGE
+  input  logic [6:0]  merge_word,
+  output logic [3:0]  merge_hit,
+  output logic [47:0] merge_value,
+  output logic        merge_word_valid,
+
+  // MACRO WRITE PORT
+  output logic        sram_write_enable,
+  output logic [6:0]  sram_write_address,
+  output logic [63:0] sram_write_data,
+  output logic [63:0] sram_write_mask
+);
+
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+
+  // STATE
+  logic [ENTRIES-1:0]      entry_valid;
+  logic [6:0]              entry_word  [ENTRIES];
+  logic [3:0]              entry_mask  [ENTRIES];
+  logic [11:0]             entry_value [ENTRIES][4];
+  logic [127:0]            word_valid;
+  logic [POINTER_BITS-1:0] issue_pointer;
+
+  // ISSUE
+  // An entry whose word the macro reads at this edge waits, because the macro
+  // returns X for the whole word when one edge reads and writes it.
+  logic [ENTRIES-1:0]      issue_eligible;
+  logic [ENTRIES-1:0]      issue_select;
+  logic [POINTER_BITS-1:0] next_issue_pointer;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      issue_eligible[e] = entry_valid[e] && !(read_valid && entry_word[e] == read_word);
+    end
+  end
+
+  always_comb begin
+    issue_select = '0;
+    for (int start = 0; start < ENTRIES; start++) begin
+      if (int'(issue_pointer) == start) begin
+        for (int offset = ENTRIES - 1; offset >= 0; offset--) begin
+          if (issue_eligible[(start + offset) % ENTRIES]) begin
+            issue_select = '0;
+            issue_select[(start + offset) % ENTRIES] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    sram_write_enable = |issue_select;
+    sram_write_address = '0;
+    sram_write_data = '0;
+    sram_write_mask = '0;
+    next_issue_pointer = issue_pointer;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (issue_select[e]) begin
+        sram_write_address = entry_word[e];
+        for (int f = 0; f < 4; f++) begin
+          sram_write_data[f*16 +: 16] = {4'b0000, entry_value[e][f]};
+          sram_write_mask[f*16 +: 16] = {16{entry_mask[e][f]}};
+        end
+        if (e == ENTRIES - 1) begin
+          next_issue_pointer = '0;
+        end else begin
+          next_issue_pointer = POINTER_BITS'(e + 1);
+        end
+      end
+    end
+  end
+
+  // COALESCE OR ALLOCATE
+  // A write that finds its word pending joins that entry, even one issued at
+  // this edge, which then stays and writes the word again later. There is
+  // never more than one entry for a word. A new word takes a free entry, else
+  // the entry issued at this edge, so one write always fits.
+  logic [ENTRIES-1:0] write_hit [2];
+  logic               write_hit_any [2];
+  logic               same_new_word;
+  logic               allocate [2];
+  logic [ENTRIES-1:0] start_free;
+  logic [ENTRIES-1:0] recycled;
+  logic [ENTRIES-1:0] allocate_select [2];
+  logic [ENTRIES-1:0] target [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        write_hit[i][e] = write_valid[i] && entry_valid[e] && entry_word[e] == write_word[i];
+      end
+      write_hit_any[i] = |write_hit[i];
+    end
+    same_new_word = write_valid[0] && write_valid[1] && write_word[0] == write_word[1] && !write_hit_any[0];
+    allocate[0] = write_valid[0] && !write_hit_any[0];
+    allocate[1] = write_valid[1] && !write_hit_any[1] && !same_new_word;
+  end
+
+  always_comb begin
+    start_free = ~entry_valid;
+    recycled = issue_select & ~write_hit[0] & ~write_hit[1];
+    allocate_select[0] = '0;
+    allocate_select[1] = '0;
+
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (recycled[e]) begin
+        allocate_select[0] = '0;
+        allocate_select[0][e] = 1'b1;
+      end
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (start_free[e]) begin
+        allocate_select[0] = '0;
+        allocate_select[0][e] = 1'b1;
+      end
+    end
+    if (!allocate[0]) begin
+      allocate_select[0] = '0;
+    end
+
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (recycled[e] && !allocate_select[0][e]) begin
+        allocate_select[1] = '0;
+        allocate_select[1][e] = 1'b1;
+      end
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (start_free[e] && !allocate_select[0][e]) begin
+        allocate_select[1] = '0;
+        allocate_select[1][e] = 1'b1;
+      end
+    end
+    if (!allocate[1]) begin
+      allocate_select[1] = '0;
+    end
+
+    target[0] = write_hit[0] | allocate_select[0];
+    if (same_new_word) begin
+      target[1] = allocate_select[0];
+    end else begin
+      target[1] = write_hit[1] | allocate_select[1];
+    end
+  end
+
+  // NEXT ENTRY STATE
+  // The first write of a word since reset covers all four fields, zero where
+  // no value is pending, so that stale macro contents never show.
+  logic [ENTRIES-1:0] next_valid;
+  logic [6:0]         next_word  [ENTRIES];
+  logic [3:0]         next_mask  [ENTRIES];
+  logic [11:0]        next_value [ENTRIES][4];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      next_valid[e] = entry_valid[e] && !issue_select[e];
+      next_word[e] = entry_word[e];
+      next_mask[e] = entry_mask[e];
+      next_value[e] = entry_value[e];
+
+      for (int i = 0; i < 2; i++) begin
+        if (allocate_select[i][e]) begin
+          next_word[e] = write_word[i];
+          if (word_valid[write_word[i]]) begin
+            next_mask[e] = 4'b0000;
+          end else begin
+            next_mask[e] = 4'b1111;
+          end
+          for (int f = 0; f < 4; f++) begin
+            next_value[e][f] = '0;
+          end
+        end
+      end
+
+      for (int i = 1; i >= 0; i--) begin
+        if (target[i][e]) begin
+          next_valid[e] = 1'b1;
+          next_mask[e][write_field[i]] = 1'b1;
+          next_value[e][write_field[i]] = write_value[i];
+        end
+      end
+    end
+  end
+
+  // REGISTERS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+      issue_pointer <= '0;
+    end else begin
+      entry_valid <= next_valid;
+      issue_pointer <= next_issue_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_word[e] <= next_word[e];
+      entry_mask[e] <= next_mask[e];
+      entry_value[e] <= next_value[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word_valid <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (write_valid[i]) begin
+          word_valid[write_word[i]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // FULL
+  // With a free entry, or the entry issued at this edge, two writes fit. When
+  // every entry is pending at least two can issue, so one write still fits.
+  assign full = &entry_valid;
+
+  // MERGE
+  always_comb begin
+    merge_hit = '0;
+    merge_value = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (entry_valid[e] && entry_word[e] == merge_word) begin
+        merge_hit = entry_mask[e];
+        for (int f = 0; f < 4; f++) begin
+          merge_value[f*12 +: 12] = entry_value[e][f];
+        end
+      end
+    end
+  end
+
+  assign merge_word_valid = word_valid[merge_word];
+
+  // CHECKS
+  // The checks start after the first reset, since a two-state simulation
+  // begins with random flops.
+  // synthesis translate_off
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && reset_n) begin
+      assert (!(allocate[0] && allocate_select[0] == '0))
+        else $error("rob_word_buffer: no entry for write 0");
+      assert (!(allocate[1] && allocate_select[1] == '0))
+        else $error("rob_word_buffer: no entry for write 1");
+      assert (!(full && write_valid[0] && write_valid[1]))
+        else $error("rob_word_buffer: two writes while full");
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int other = e + 1; other < ENTRIES; other++) begin
+          assert (!(entry_valid[e] && entry_valid[other] && entry_word[e] == entry_word[other]))
+            else $error("rob_word_buffer: word %0d pending twice", entry_word[e]);
+        end
+      end
+    end
+  end
+  // synthesis translate_on
+
+endmodule
