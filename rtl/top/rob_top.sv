@@ -122,9 +122,20 @@ module rob_top
   );
 
   // BANKS
-  logic [LANES:0]         bank_ring_valid;
-  logic [LANES:0][31:0]   bank_ring_data;
-  logic [LANES-1:0]       released;
+  // Every bus between a strip and a bank crosses up to three banks, so each
+  // direction gets one register stage in the channels.
+  logic [LANES:0]                         bank_ring_valid;
+  logic [LANES:0][31:0]                   bank_ring_data;
+  logic [LANES-1:0]                       released;
+  logic [LANES-1:0]                       bank_fp_valid;
+  logic [LANES-1:0][DESC_BITS-1:0]        bank_fp_desc;
+  logic [LANES-1:0][BUCKET_BITS-1:0]      bank_fp_bucket;
+  logic [LANES-1:0][TAG_BITS-1:0]         bank_fp_tag;
+  logic [LANES-1:0]                       bank_fp_credit;
+  logic [LANES-1:0]                       bank_enq_valid;
+  logic [LANES-1:0][DESC_BITS-1:0]        bank_enq_desc;
+  logic [LANES-1:0][STATUS_BITS-1:0]      bank_enq_status;
+  logic [LANES-1:0]                       bank_enq_credit;
 
   assign bank_ring_valid[0] = tagger_ring_valid;
   assign bank_ring_data[0] = tagger_ring_data;
@@ -137,11 +148,13 @@ module rob_top
     logic [DESC_BITS-1:0]             crossbar_desc;
     logic [BUCKET_BITS-1:0]           crossbar_bucket;
     logic [TAG_BITS-1:0]              crossbar_tag;
-    logic                             input_credit;
     logic                             release_valid;
     logic [DESC_BITS-1:0]             release_desc;
     logic [STATUS_BITS-1:0]           release_status;
     logic                             egress_credit;
+    logic                             reset_q;
+    logic                             input_credit_stage;
+    logic                             egress_credit_stage;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       assign request[lane] = queue_not_empty[lane * LANES + bank];
@@ -155,35 +168,51 @@ module rob_top
       .request     (request),
       .head        (head),
       .pop         (pop),
-      .bank_credit (input_credit),
+      .bank_credit (input_credit_stage),
       .bank_valid  (crossbar_valid),
       .bank_desc   (crossbar_desc),
       .bank_bucket (crossbar_bucket),
       .bank_tag    (crossbar_tag)
     );
 
-    rob_bank u_bank (
-      .clk            (clk),
-      .ring_clk       (ring_clk),
-      .rst_n          (core_reset_n[BANK0 + bank]),
-      .ring_rst_n     (ring_reset_n[BANK0 + bank]),
-      .scan_en        (scan_en),
-      .scan_in        (scan_in[TOP_OWN_SCAN_CHAINS + bank * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-      .scan_out       (scan_out[TOP_OWN_SCAN_CHAINS + bank * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-      .fp_valid       (crossbar_valid),
-      .fp_desc        (crossbar_desc),
-      .fp_bucket      (crossbar_bucket),
-      .fp_tag         (crossbar_tag),
-      .fp_credit      (input_credit),
-      .enq_valid      (release_valid),
-      .enq_desc       (release_desc),
-      .enq_status     (release_status),
-      .enq_credit     (egress_credit),
-      .ring_in_valid  (bank_ring_valid[bank]),
-      .ring_in_data   (bank_ring_data[bank]),
-      .ring_out_valid (bank_ring_valid[bank + 1]),
-      .ring_out_data  (bank_ring_data[bank + 1])
+    rob_top_bus_stage #(
+      .WIDTH (ENTRY_BITS)
+    ) u_crossbar_stage (
+      .clk       (clk),
+      .reset_n   (core_reset_n[TOP]),
+      .in_valid  (crossbar_valid),
+      .in_data   ({crossbar_desc, crossbar_bucket, crossbar_tag}),
+      .out_valid (bank_fp_valid[bank]),
+      .out_data  ({bank_fp_desc[bank], bank_fp_bucket[bank], bank_fp_tag[bank]})
     );
+
+    rob_top_bus_stage #(
+      .WIDTH (DESC_BITS + STATUS_BITS)
+    ) u_release_stage (
+      .clk       (clk),
+      .reset_n   (core_reset_n[TOP]),
+      .in_valid  (bank_enq_valid[bank]),
+      .in_data   ({bank_enq_desc[bank], bank_enq_status[bank]}),
+      .out_valid (release_valid),
+      .out_data  ({release_desc, release_status})
+    );
+
+    // CREDIT STAGES
+    always_ff @(posedge clk) begin
+      reset_q <= core_reset_n[TOP];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_q) begin
+        input_credit_stage <= 1'b0;
+        egress_credit_stage <= 1'b0;
+      end else begin
+        input_credit_stage <= bank_fp_credit[bank];
+        egress_credit_stage <= egress_credit;
+      end
+    end
+
+    assign bank_enq_credit[bank] = egress_credit_stage;
 
     rob_top_egress u_egress (
       .clk         (clk),
@@ -199,6 +228,98 @@ module rob_top
       .released    (released[bank])
     );
   end
+
+  rob_bank u_bank0 (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (core_reset_n[BANK0 + 0]),
+    .ring_rst_n     (ring_reset_n[BANK0 + 0]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TOP_OWN_SCAN_CHAINS + 0 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out       (scan_out[TOP_OWN_SCAN_CHAINS + 0 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .fp_valid       (bank_fp_valid[0]),
+    .fp_desc        (bank_fp_desc[0]),
+    .fp_bucket      (bank_fp_bucket[0]),
+    .fp_tag         (bank_fp_tag[0]),
+    .fp_credit      (bank_fp_credit[0]),
+    .enq_valid      (bank_enq_valid[0]),
+    .enq_desc       (bank_enq_desc[0]),
+    .enq_status     (bank_enq_status[0]),
+    .enq_credit     (bank_enq_credit[0]),
+    .ring_in_valid  (bank_ring_valid[0]),
+    .ring_in_data   (bank_ring_data[0]),
+    .ring_out_valid (bank_ring_valid[1]),
+    .ring_out_data  (bank_ring_data[1])
+  );
+
+  rob_bank u_bank1 (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (core_reset_n[BANK0 + 1]),
+    .ring_rst_n     (ring_reset_n[BANK0 + 1]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TOP_OWN_SCAN_CHAINS + 1 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out       (scan_out[TOP_OWN_SCAN_CHAINS + 1 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .fp_valid       (bank_fp_valid[1]),
+    .fp_desc        (bank_fp_desc[1]),
+    .fp_bucket      (bank_fp_bucket[1]),
+    .fp_tag         (bank_fp_tag[1]),
+    .fp_credit      (bank_fp_credit[1]),
+    .enq_valid      (bank_enq_valid[1]),
+    .enq_desc       (bank_enq_desc[1]),
+    .enq_status     (bank_enq_status[1]),
+    .enq_credit     (bank_enq_credit[1]),
+    .ring_in_valid  (bank_ring_valid[1]),
+    .ring_in_data   (bank_ring_data[1]),
+    .ring_out_valid (bank_ring_valid[2]),
+    .ring_out_data  (bank_ring_data[2])
+  );
+
+  rob_bank u_bank2 (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (core_reset_n[BANK0 + 2]),
+    .ring_rst_n     (ring_reset_n[BANK0 + 2]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TOP_OWN_SCAN_CHAINS + 2 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out       (scan_out[TOP_OWN_SCAN_CHAINS + 2 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .fp_valid       (bank_fp_valid[2]),
+    .fp_desc        (bank_fp_desc[2]),
+    .fp_bucket      (bank_fp_bucket[2]),
+    .fp_tag         (bank_fp_tag[2]),
+    .fp_credit      (bank_fp_credit[2]),
+    .enq_valid      (bank_enq_valid[2]),
+    .enq_desc       (bank_enq_desc[2]),
+    .enq_status     (bank_enq_status[2]),
+    .enq_credit     (bank_enq_credit[2]),
+    .ring_in_valid  (bank_ring_valid[2]),
+    .ring_in_data   (bank_ring_data[2]),
+    .ring_out_valid (bank_ring_valid[3]),
+    .ring_out_data  (bank_ring_data[3])
+  );
+
+  rob_bank u_bank3 (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (core_reset_n[BANK0 + 3]),
+    .ring_rst_n     (ring_reset_n[BANK0 + 3]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[TOP_OWN_SCAN_CHAINS + 3 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out       (scan_out[TOP_OWN_SCAN_CHAINS + 3 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .fp_valid       (bank_fp_valid[3]),
+    .fp_desc        (bank_fp_desc[3]),
+    .fp_bucket      (bank_fp_bucket[3]),
+    .fp_tag         (bank_fp_tag[3]),
+    .fp_credit      (bank_fp_credit[3]),
+    .enq_valid      (bank_enq_valid[3]),
+    .enq_desc       (bank_enq_desc[3]),
+    .enq_status     (bank_enq_status[3]),
+    .enq_credit     (bank_enq_credit[3]),
+    .ring_in_valid  (bank_ring_valid[3]),
+    .ring_in_data   (bank_ring_data[3]),
+    .ring_out_valid (bank_ring_valid[4]),
+    .ring_out_data  (bank_ring_data[4])
+  );
 
   // REGISTERS AND RING
   rob_top_registers u_registers (
