@@ -1,0 +1,135 @@
+set flow [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+set out $::env(PNR_OUT)
+
+source $flow/libraries.tcl
+source $flow/common.tcl
+source $flow/$level/setup.tcl
+
+read_db $out/2_place.odb
+read_settings $out/2_place.settings
+
+# LEF ABSTRACT
+# M1 to M5 are closed over the whole block but for the pin ends at its edges.
+# On M6 only the bands of free tracks are closed, so the reserved tracks stay
+# open to the top, and the supply wires on free tracks are the block's pins.
+
+proc lef_rect {out x0 y0 x1 y1} {
+  puts $out [format "      RECT %.4f %.4f %.4f %.4f ;" \
+    [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+}
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc write_abstract {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set name [$block getName]
+  set out [open $path w]
+  puts $out "VERSION 5.8 ;"
+  puts $out "BUSBITCHARS \"\[\]\" ;"
+  puts $out "DIVIDERCHAR \"/\" ;"
+  puts $out ""
+  puts $out "MACRO $name"
+  puts $out "  CLASS BLOCK ;"
+  puts $out "  ORIGIN 0 0 ;"
+  puts $out "  FOREIGN $name 0 0 ;"
+  puts $out [format "  SIZE %.4f BY %.4f ;" [microns [$die xMax]] [microns [$die yMax]]]
+  puts $out "  SYMMETRY X Y ;"
+
+  # PINS
+  set reach {}
+  foreach bterm [lsort -command compare_names [$block getBTerms]] {
+    set use [$bterm getSigType]
+    puts $out "  PIN [$bterm getName]"
+    puts $out "    DIRECTION [$bterm getIoType] ;"
+    puts $out "    USE $use ;"
+    foreach bpin [$bterm getBPins] {
+      puts $out "    PORT"
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        puts $out "      LAYER [$layer getName] ;"
+        lef_rect $out [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        if {$use in {SIGNAL CLOCK}} {
+          if {[$layer getDirection] eq "HORIZONTAL"} {
+            set depth [expr {min([$box xMax], [$die xMax] - [$box xMin])}]
+          } else {
+            set depth [expr {min([$box yMax], [$die yMax] - [$box yMin])}]
+          }
+          if {![dict exists $reach [$layer getName]] || [dict get $reach [$layer getName]] < $depth} {
+            dict set reach [$layer getName] $depth
+          }
+        }
+      }
+      puts $out "    END"
+    }
+    puts $out "  END [$bterm getName]"
+  }
+
+  # OBSTRUCTIONS BELOW M6
+  puts $out "  OBS"
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    set layer [$tech findLayer $layer_name]
+    set keep 0
+    if {[dict exists $reach $layer_name]} {
+      set keep [expr {[dict get $reach $layer_name] + 2 * [$layer getSpacing]}]
+    }
+    puts $out "    LAYER $layer_name ;"
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lef_rect $out $keep 0 [expr {[$die xMax] - $keep}] [$die yMax]
+    } else {
+      lef_rect $out 0 $keep [$die xMax] [expr {[$die yMax] - $keep}]
+    }
+  }
+
+  # M6 FREE-TRACK BANDS
+  set pitch [dbu $::record(m6_track_pitch)]
+  set step [dbu $::record(m6_reserved_step)]
+  set origin [dbu $::record(m6_reserved_origin)]
+  set half [expr {[[$tech findLayer M6] getWidth] / 2}]
+  set supply {}
+  foreach net_name {VDD VSS} {
+    foreach bpin [[$block findBTerm $net_name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set supply [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) / $step}] 1
+      }
+    }
+  }
+  puts $out "    LAYER M6 ;"
+  for {set index 0} {$origin + ($index + 1) * $step <= [$die yMax]} {incr index} {
+    if {[dict exists $supply $index]} {
+      continue
+    }
+    set y [expr {$origin + $index * $step}]
+    lef_rect $out 0 [expr {$y + $pitch - $half}] [$die xMax] [expr {$y + 2 * $pitch + $half}]
+  }
+  puts $out "  END"
+  puts $out "END $name"
+  puts $out ""
+  puts $out "END LIBRARY"
+  close $out
+}
+
+write_abstract $out/$design.lef
+
+# TIMING VIEW
+# The view is written without the port driving cells, which the model would
+# otherwise count into every arc, and with one corner loaded.
+
+set sdc_in [open $::env(SDC)]
+set sdc_out [open $out/$design.abstract.sdc w]
+while {[gets $sdc_in line] >= 0} {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+
+read_sdc $out/$design.abstract.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_ss $out/$design.lib

@@ -1,0 +1,116 @@
+# RESERVED M6 TRACKS
+
+# Partitions leave every third M6 track to the top. The M6 track grid is
+# rebuilt from the two free tracks of each three, so neither router puts a
+# wire on a reserved one, and the pattern is recorded for the abstract and the
+# floorplan check.
+proc reserve_m6_tracks {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M6]
+  set pitch [$layer getPitch]
+  set grid [$block findTrackGrid $layer]
+  set origin [lindex [$grid getGridPatternY 0] 0]
+  set die [$block getDieArea]
+  set span [expr {[$die dy] - $origin}]
+  set x_pattern [$grid getGridPatternX 0]
+
+  odb::dbTrackGrid_destroy $grid
+  set grid [odb::dbTrackGrid_create $block $layer]
+  $grid addGridPatternX {*}$x_pattern
+  foreach free {1 2} {
+    set start [expr {$origin + $free * $pitch}]
+    set count [expr {($span - $free * $pitch) / (3 * $pitch) + 1}]
+    $grid addGridPatternY $start $count [expr {3 * $pitch}]
+  }
+
+  set ::record(m6_reserved_origin) [microns $origin]
+  set ::record(m6_reserved_step) [microns [expr {3 * $pitch}]]
+  set ::record(m6_track_pitch) [microns $pitch]
+}
+
+# M6 supply wires of minimum width on free tracks. Each set holds VDD on the
+# free tracks of `triples` consecutive triples and VSS on the next ones, and
+# repeats every `triples_per_set` triples. A stock strap is wider than the
+# 0.16 um between two reserved tracks, and the grid generator puts no via on a
+# minimum-width M6 wire, so the wires, their VIA56 cuts to the M5 straps of
+# their net and the supply pins are drawn here, after the rest of the grid.
+proc add_m6_supply_wires {triples triples_per_set} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer M6]
+  set via [$tech findVia VIA56]
+  set pitch [dbu $::record(m6_track_pitch)]
+  set step [dbu $::record(m6_reserved_step)]
+  set origin [dbu $::record(m6_reserved_origin)]
+  set half [expr {[$layer getWidth] / 2}]
+  set cut_offset [dbu 0.03]
+  set core [$block getCoreArea]
+
+  set first [expr {$origin + int(ceil(double([$core yMin] - $origin) / $step)) * $step}]
+  set wires 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set straps {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $net_name]
+      $bterm setIoType INOUT
+      $bterm setSigType [$net getSigType]
+      $bterm setSpecial
+    }
+    set index [expr {$net_name eq "VDD" ? 0 : 1}]
+    for {set base $first} {$base + 2 * $triples * $step <= [$core yMax]} {incr base [expr {$triples_per_set * $step}]} {
+      for {set triple 0} {$triple < $triples} {incr triple} {
+        foreach free {1 2} {
+          set y [expr {$base + ($index * $triples + $triple) * $step + $free * $pitch}]
+          odb::dbSBox_create $swire $layer [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
+          set pin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $pin $layer [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}]
+          $pin setPlacementStatus FIRM
+          foreach strap $straps {
+            lassign $strap x0 x1 y0 y1
+            if {$y < $y0 || $y > $y1} {
+              continue
+            }
+            set x [expr {($x0 + $x1) / 2}]
+            odb::dbSBox_create $swire $via [expr {$x - $cut_offset}] $y STRIPE
+            odb::dbSBox_create $swire $via [expr {$x + $cut_offset}] $y STRIPE
+          }
+          incr wires
+        }
+      }
+    }
+  }
+  set ::record(m6_supply_wires) $wires
+}
+
+# PARTITION GRID
+
+# M1 and M2 rails, M5 straps and free-track M6 wires, with the supply pins on
+# M6. Macros join the M5 straps from their M4 pins.
+proc partition_grid {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -snap_to_grid
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid macros -layers {M4 M5}
+
+  pdngen
+  add_m6_supply_wires 2 28
+}

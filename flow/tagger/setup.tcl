@@ -1,0 +1,25 @@
+set design rob_tagger
+
+# FLOORPLAN
+set utilization 0.64
+set core_margin_x 1.296                 ;# 24 sites, a whole number of M5 pitches
+set core_margin_y 2.16                  ;# 8 rows, on the macro grid
+set macro_step_x 0.432                  ;# sites and M5 tracks
+set macro_step_y 2.16                   ;# rows and M4 tracks
+set macro_master fakeregfile_128x64
+set lane_of_macro {g_lane\D*([0-9]+)}         ;# lane index in a macro name
+set pair_channel 12.96                  ;# between the facing pin edges of a lane's two macros
+set macro_halo 1.08
+set pin_side_reserve 4.32
+set pin_side_density 50
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+
+# PLACEMENT
+set place_density 0.68
+
+# SCAN
+set sync_first_stage *stage1*
+set max_chain_length 1000

@@ -1,0 +1,227 @@
+# PARTITIONS AND CELLS
+
+set block [ord::get_db_block]
+set banks {}
+set tagger {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] \
+    $bank_master {lappend banks $inst} \
+    $tagger_master {lappend tagger $inst}
+}
+set banks [lsort -dictionary -command compare_inst_names $banks]
+if {[llength $banks] != 4 || [llength $tagger] != 1} {
+  error "expected four banks and one tagger, found [llength $banks] and [llength $tagger]"
+}
+set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+set tagger_width [microns [[$tagger getMaster] getWidth]]
+set tagger_height [microns [[$tagger getMaster] getHeight]]
+
+proc cells_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [[ord::get_db] findMaster $twin]
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Synthesis leaves the logic between registers without module names, so a
+# region also takes every cell whose nets reach cells of that region alone.
+proc grow_regions {seeds} {
+  set owner $seeds
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set grown 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $owner $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set regions {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 64} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [dict exists $owner $neighbour]} {
+            dict set regions [dict get $owner $neighbour] 1
+          }
+        }
+      }
+      if {[dict size $regions] == 1} {
+        dict set owner $inst [lindex [dict keys $regions] 0]
+        incr grown
+      }
+    }
+    if {$grown == 0} {
+      break
+    }
+  }
+  return $owner
+}
+
+# OUTLINE
+# The banks stand in a row between edge strips and set the height, and the
+# die is twice as wide as high. The egress strip gets the room that its cells
+# need at the region utilization, and the west column takes the rest for the
+# tagger and the ingress.
+
+set bank_y [snap_up [expr {$core_margin_y + $edge_strip}] $partition_step_y]
+set core_height [snap_up [expr {$bank_y + $bank_height + $edge_strip - $core_margin_y}] $row_height]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set die_width [expr {2 * $die_height}]
+set core_width [snap_down [expr {$die_width - 2 * $core_margin_x}] $site_width]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set core_left $core_margin_x
+set core_right [expr {$core_margin_x + $core_width}]
+set core_bottom $core_margin_y
+set core_top [expr {$core_margin_y + $core_height}]
+
+set seeds {}
+foreach inst [cells_matching $ingress_cells] {
+  dict set seeds $inst ingress
+}
+foreach inst [cells_matching $egress_cells] {
+  dict set seeds $inst egress
+}
+set members {ingress {} egress {}}
+dict for {inst region} [grow_regions $seeds] {
+  dict lappend members $region $inst
+}
+set ingress [dict get $members ingress]
+set egress [dict get $members egress]
+set egress_width [expr {max(2 * $edge_strip, [cell_area $egress] / $region_utilization / $core_height)}]
+set banks_width [expr {4 * $bank_width + 4 * $channel}]
+set bank_x [snap_down [expr {$core_right - $egress_width - $edge_strip - $banks_width + $channel}] $partition_step_x]
+set tagger_x [snap_up [expr {$core_left + $edge_strip}] $partition_step_x]
+set tagger_y [snap_down [expr {$core_top - $edge_strip - $tagger_height}] $partition_step_y]
+if {$tagger_x + $tagger_width + $channel > $bank_x} {
+  error "the tagger does not fit west of the banks"
+}
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+lassign [netlist_areas] cell_area macro_area
+puts [format "outline: die %.3f x %.3f um, own cells %.1f um2, ingress %.1f um2, egress %.1f um2" \
+  $die_width $die_height $cell_area [cell_area $ingress] [cell_area $egress]]
+set ::record(netlist_cell_area) $cell_area
+set ::record(edge_strip) $edge_strip
+set ::record(channel) $channel
+set ::record(macro_halo) $partition_halo
+
+# PARTITIONS
+# Bank origins sit on the M6 track grid, so their reserved tracks fall on the
+# top's own tracks.
+
+set x $bank_x
+foreach bank $banks {
+  place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation R0 -exact
+  $bank setPlacementStatus FIRM
+  set x [snap_up [expr {$x + $bank_width + $channel}] $partition_step_x]
+}
+place_macro -macro_name [$tagger getName] -location [list $tagger_x $tagger_y] -orientation R0 -exact
+$tagger setPlacementStatus FIRM
+
+# REGIONS
+# The ingress keeps to the west column below the tagger and the egress to the
+# east strip, so the channels between banks stay free for buffers.
+
+proc add_region {name box} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  $region setRegionType INCLUSIVE
+  return $region
+}
+set bank_right [microns [[[lindex $banks end] getBBox] xMax]]
+set ingress_region [add_region ingress [list $core_left $core_bottom [expr {$bank_x - $partition_halo}] [expr {$tagger_y - $partition_halo}]]]
+set egress_region [add_region egress [list [expr {$bank_right + $partition_halo}] $core_bottom $core_right $core_top]]
+foreach inst $ingress {
+  $ingress_region addInst $inst
+}
+foreach inst $egress {
+  $egress_region addInst $inst
+}
+puts "regions: [llength [$ingress_region getRegionInsts]] cells in the ingress, [llength [$egress_region getRegionInsts]] in the egress"
+
+# ROWS AND TAPS
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# PINS
+# Tag ports stand above the tagger, each lane over the tagger's own pins of
+# that lane. Descriptor ports face the ingress, releases the egress strip, and
+# clocks, resets, ring and scan run along the south edge.
+
+proc master_pin_span {inst ports} {
+  set low 1e9
+  set high -1e9
+  set origin [lindex [$inst getLocation] 0]
+  foreach port $ports {
+    set mterm [[$inst getMaster] findMTerm $port]
+    set box [$mterm getBBox]
+    set low [expr {min($low, $origin + [$box xMin])}]
+    set high [expr {max($high, $origin + [$box xMax])}]
+  }
+  return [list [microns $low] [microns $high]]
+}
+
+for {set lane 0} {$lane < 4} {incr lane} {
+  set ports [concat \
+    [lane_bits tag_req_key $lane 128] [lane_bits tag_req_valid $lane 1] [lane_bits tag_rsp_valid $lane 1] \
+    [lane_bits tag_rsp_bucket $lane 12] [lane_bits tag_rsp_tag $lane 12]]
+  pins_on_side north $ports [master_pin_span $tagger $ports]
+}
+pins_on_side west {fp_*} [list $core_bottom [expr {$tagger_y - $partition_halo}]]
+pins_on_side east {enq_*} [list $bank_y [expr {$bank_y + $bank_height}]]
+pins_on_side south {clk ring_clk rst_n ring_rst_n scan_* ring_*}
+place_pins -hor_layers M4 -ver_layers M5
+
+# POWER GRID
+# Rails and M5 and M6 straps over the top's own rows, M7 straps over the whole
+# die, and a grid over each partition that joins its M6 supply pins to M7.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $bank_master $tagger_master]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
