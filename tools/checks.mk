@@ -1,0 +1,142 @@
+# OWN CHECKS
+# Scan shift, unknowns after reset and the cell mix, for what sign-off does
+# not measure. Each check has a refuses target that runs it on a bad input
+# under tests/cases and passes only when the check fails there.
+
+CHECKS_BUILD = build/checks
+CHECKS_PYTHON ?= python3
+CHECKS_SIM_THREADS ?= 2
+
+# SCAN SHIFT
+# The kit ships models for the RVT cells alone; the check simulates every
+# flavour as its RVT twin.
+check_kit_models = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+check_cell_models = $(foreach group,AO INVBUF OA SIMPLE,$(check_kit_models)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+  $(check_kit_models)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(check_kit_models)/empty.v tb/models/fakeregfile_128x64.sv
+check_partition_lefs = $(CURDIR)/build/bank/pnr/rob_bank.lef $(CURDIR)/build/tagger/pnr/rob_tagger.lef
+
+check_scan_args_bank = --chains 10
+check_scan_args_tagger = --chains 6
+check_scan_args_top = --chains 20 --partition rob_bank:20,30,40,50 --partition rob_tagger:60 \
+  $(addprefix --lef ,$(check_partition_lefs))
+
+# Traces the chains of netlist $(1) into folder $(2) with options $(3), then
+# shifts a pattern through every chain in the simulator.
+define check_scan_run
+mkdir -p $(2) && { \
+  $(CHECKS_PYTHON) scripts/check_scan.py --netlist $(1) $(addprefix --model ,$(check_cell_models)) $(3) \
+    --out $(2) > $(2)/trace.log; status=$$?; grep -v ' ok$$' $(2)/trace.log; [ $$status -eq 0 ]; } && { \
+  TMPDIR=/tmp $(SIM) sim $(check_cell_models) -f $(2)/netlist.f scripts/scan_shift_tb.sv +incdir+$(2) \
+    --top scan_shift_tb -nospecify --threads $(CHECKS_SIM_THREADS) --build-threads $(CHECKS_SIM_THREADS) \
+    --cache $(2)/sim_cache > $(2)/shift.log 2>&1; status=$$?; grep -v 'warning' $(2)/shift.log | grep -v ' ok$$'; \
+  [ $$status -eq 0 ] && tail -n 1 $(2)/shift.log | grep -q '^SCAN SHIFT PASS'; }
+endef
+
+# The checks read each layout as it stands. Its absolute path keeps make from
+# redoing synthesis and layout first, and a missing layout stops the check.
+# Chains are stitched at placement, and any later stage can be traced too.
+check_layout = $(CURDIR)/build/$(1)/pnr/$(2)
+CHECK_SCAN_STAGE ?= 2_place
+
+define check_scan_level
+$(CHECKS_BUILD)/$(1)/$(CHECK_SCAN_STAGE).v: $(call check_layout,$(1),$(CHECK_SCAN_STAGE).odb) scripts/write_netlist.tcl
+	@mkdir -p $$(dir $$@)
+	DATABASE=$$< NETLIST=$$@ $(PNR) -threads 1 -exit scripts/write_netlist.tcl > $(CHECKS_BUILD)/$(1)/netlist.log 2>&1 \
+	  || { cat $(CHECKS_BUILD)/$(1)/netlist.log; exit 1; }
+
+.PHONY: check-scan-$(1)
+check-scan-$(1): $(CHECKS_BUILD)/$(1)/$(CHECK_SCAN_STAGE).v $(if $(filter top,$(1)),$(check_partition_lefs))
+	@$$(call check_scan_run,$$<,$(CHECKS_BUILD)/$(1)/scan,$$(check_scan_args_$(1)) --settings $(call check_layout,$(1),$(CHECK_SCAN_STAGE).settings))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_scan_level,$(level))))
+
+.PHONY: check-scan check-scan-refuses
+check-scan: $(addprefix check-scan-,$(LEVELS))
+
+# A chain cut by a tie cell, a chain on both clocks, two chains that end on
+# each other's scan_out, and a chain whose clock gate stays shut in shift,
+# which only the simulation sees. Each must fail with its own message.
+check_scan_cases = broken:breaks mixed:clocked crossed:reaches.scan_out gated:SHIFT.FAIL
+
+check-scan-refuses:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@for item in $(check_scan_cases); do \
+	  case=$${item%%:*}; says=$${item#*:}; log=$(CHECKS_BUILD)/cases/scan_$$case.log; \
+	  if ( $(call check_scan_run,tests/cases/check_scan_$$case.v,$(CHECKS_BUILD)/cases/scan_$$case,--chains 2) ) \
+	    > $$log 2>&1; then echo "check-scan passed tests/cases/check_scan_$$case.v"; exit 1; fi; \
+	  grep -q "$$says" $$log || { echo "check-scan failed tests/cases/check_scan_$$case.v without '$$says'"; \
+	    cat $$log; exit 1; }; \
+	  echo "check-scan refuses tests/cases/check_scan_$$case.v: $$(grep -m 1 "$$says" $$log)"; \
+	done
+
+# CELL MIX
+# The latest stage's DEF is judged. Hold repair runs with the clock tree, so
+# the hold-buffer limit binds from stage CHECK_HOLD_STAGE on and is only
+# reported before it.
+CHECK_HOLD_STAGE ?= 3
+check_kit_lef = $(FLOW_HOME)/platforms/asap7/lef
+check_kit_liberty = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+check_cells_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(check_kit_liberty)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+  $(check_kit_liberty)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(check_kit_liberty)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+check_cells_lefs = $(foreach vt,R L SL,$(check_kit_lef)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(check_kit_lef)/fakeregfile_128x64.lef
+check_cells_lefs_top = $(check_partition_lefs)
+check_stage_def = $(lastword $(sort $(wildcard $(CURDIR)/build/$(1)/pnr/[0-9]_*.def)))
+check_stage = $(firstword $(subst _, ,$(notdir $(1))))
+
+# Checks DEF $(1) of level $(2).
+check_cells_run = $(CHECKS_PYTHON) scripts/check_cells.py --level $(2) --def $(1) \
+  $(addprefix --liberty ,$(check_cells_liberty)) $(addprefix --lef ,$(check_cells_lefs) $(check_cells_lefs_$(2))) \
+  $(if $(shell [ "$(call check_stage,$(1))" -ge $(CHECK_HOLD_STAGE) ] 2>/dev/null && echo yes),--hold-repaired)
+
+define check_cells_level
+.PHONY: check-cells-$(1)
+check-cells-$(1): $$(or $$(call check_stage_def,$(1)),$(CURDIR)/build/$(1)/pnr/2_place.def)
+	@echo "$$<"
+	@$$(call check_cells_run,$$<,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_cells_level,$(level))))
+
+.PHONY: check-cells check-cells-refuses
+check-cells: $(addprefix check-cells-,$(LEVELS))
+
+# A bank whose cells are 40% SLVT and whose hold buffers take 12% of the area.
+check-cells-refuses:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@if $(call check_cells_run,tests/cases/check_cells_slvt.def,bank) --hold-repaired \
+	  > $(CHECKS_BUILD)/cases/cells_slvt.log 2>&1; then \
+	  echo "check-cells passed tests/cases/check_cells_slvt.def"; exit 1; fi
+	@grep -q '^FAIL SLVT' $(CHECKS_BUILD)/cases/cells_slvt.log && grep -q '^FAIL hold' $(CHECKS_BUILD)/cases/cells_slvt.log \
+	  || { cat $(CHECKS_BUILD)/cases/cells_slvt.log; exit 1; }
+	@echo "check-cells refuses tests/cases/check_cells_slvt.def:"; grep '^FAIL' $(CHECKS_BUILD)/cases/cells_slvt.log
+
+# UNKNOWNS AFTER RESET
+# The RTL top in four states: control outputs must be 0 or 1 from the release
+# of both resets on, through idle cycles and traffic.
+check_x_models = $(shell cat tb/own_models.f)
+
+# Runs the bench on design files $(1) with log $(2).
+define check_x_run
+mkdir -p $(dir $(2)) && TMPDIR=/tmp $(SIM) sim $(check_x_models) $(1) scripts/x_after_reset_tb.sv --top x_after_reset_tb \
+  --seed 1 --threads $(CHECKS_SIM_THREADS) --build-threads $(CHECKS_SIM_THREADS) --cache $(dir $(2))sim_cache \
+  > $(2) 2>&1; status=$$?; grep -v 'warning' $(2) | tail -n 12; \
+  [ $$status -eq 0 ] && tail -n 1 $(2) | grep -q '^X AFTER RESET PASS'
+endef
+
+.PHONY: check-x-after-reset check-x-refuses
+check-x-after-reset:
+	@$(call check_x_run,$(rtl_top),$(CHECKS_BUILD)/x_after_reset/sim.log)
+
+# A top whose fp_link_up flop has no reset.
+check-x-refuses:
+	@if ( $(call check_x_run,tests/cases/check_x_top.sv,$(CHECKS_BUILD)/cases/x_top/sim.log) ) > /dev/null; then \
+	  echo "check-x-after-reset passed tests/cases/check_x_top.sv"; exit 1; fi
+	@grep -q 'fp_link_up x' $(CHECKS_BUILD)/cases/x_top/sim.log && grep -q 'unknown outputs' $(CHECKS_BUILD)/cases/x_top/sim.log \
+	  || { cat $(CHECKS_BUILD)/cases/x_top/sim.log; exit 1; }
+	@echo "check-x-after-reset refuses tests/cases/check_x_top.sv: $$(grep -m 1 'fp_link_up x' $(CHECKS_BUILD)/cases/x_top/sim.log)"
+
+# ALL OWN CHECKS
+.PHONY: checks checks-refuses
+checks: check-scan check-x-after-reset check-cells
+checks-refuses: check-scan-refuses check-x-refuses check-cells-refuses
