@@ -1,0 +1,2 @@
+tb/rob_reference_pkg.sv
+tb/rob_tb.sv

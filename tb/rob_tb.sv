@@ -1,0 +1,1638 @@
+`timescale 1ns/1ps
+
+module rob_tb;
+
+  import rob_reference_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  real period_ns = 0.851;
+  real clk_high_ns = 0.426;
+  real clk_low_ns = 0.425;
+
+  // DESIGN PORTS
+  logic         scan_en = 1'b0;
+  logic [65:0]  scan_in = '0;
+  logic [65:0]  scan_out;
+  logic [3:0]   fp_valid = '0;
+  logic [255:0] fp_desc = '0;
+  logic [47:0]  fp_bucket = '0;
+  logic [47:0]  fp_tag = '0;
+  logic [15:0]  fp_credit;
+  logic         fp_link_up;
+  logic [3:0]   enq_valid;
+  logic [255:0] enq_desc;
+  logic [7:0]   enq_status;
+  logic [3:0]   enq_ready = '0;
+  logic [3:0]   tag_req_valid = '0;
+  logic [511:0] tag_req_key = '0;
+  logic [3:0]   tag_rsp_valid;
+  logic [47:0]  tag_rsp_bucket;
+  logic [47:0]  tag_rsp_tag;
+  logic         ring_in_valid = 1'b0;
+  logic [31:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+
+  rob_top dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .fp_valid       (fp_valid),
+    .fp_desc        (fp_desc),
+    .fp_bucket      (fp_bucket),
+    .fp_tag         (fp_tag),
+    .fp_credit      (fp_credit),
+    .fp_link_up     (fp_link_up),
+    .enq_valid      (enq_valid),
+    .enq_desc       (enq_desc),
+    .enq_status     (enq_status),
+    .enq_ready      (enq_ready),
+    .tag_req_valid  (tag_req_valid),
+    .tag_req_key    (tag_req_key),
+    .tag_rsp_valid  (tag_rsp_valid),
+    .tag_rsp_bucket (tag_rsp_bucket),
+    .tag_rsp_tag    (tag_rsp_tag),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // RUN SELECTION
+  string test_name = "workload";
+  int seed = 1;
+  rob_reference model;
+
+  // FAILURES
+  int cycle = 0;
+  int failures = 0;
+  string first_failure = "";
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures == 1) first_failure = message;
+    if (failures <= 25) $display("CHECK FAILED cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+  endfunction
+
+  function automatic void collect_model_errors();
+    while (model.errors.size() > 0) fail(model.errors.pop_front());
+  endfunction
+
+  // CLOCK GENERATION
+  // The ring clock starts at an odd offset, so its edges drift across the core clock.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(3.217);
+    forever #(5.0) ring_clk = ~ring_clk;
+  end
+
+  // RESET TRACKING
+  // Mirrors the two synchronizer flops, the distribution register and the partition's own
+  // register: core_pipe[3] high means the cycle's closing edge is a normal, out-of-reset edge.
+  logic [3:0] core_pipe = '0;
+  int ring_cycle = 0;
+  logic [3:0] ring_pipe = '0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    core_pipe <= {core_pipe[2:0], rst_n};
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    ring_pipe <= {ring_pipe[2:0], ring_rst_n};
+  end
+
+  event tick;
+  event ring_tick;
+
+  bit run_now = 1'b0;
+  bit [7:0] run_history = '0;      // bit 0: this cycle, bit 1: the cycle before
+  bit reset_applied = 1'b0;
+  int run_start = -1;
+  bit armed = 1'b0;
+
+  // WEST SENDERS
+  int west_queue [4][4][$];
+  int rogue_queue [4][$];
+  int first_cycle_rogue [4];       // sent in cycle R, while fp_link_up is still low
+  int first_allowed = -1;          // first descriptor after a reset
+  int not_before [MAX_RECORDS];
+  bit overflow_send [MAX_RECORDS];
+  int credits [4][4];
+  int last_credit_cycle [4][4];
+  int west_pointer [4];
+  int west_percent [4];
+  bit junk_inputs = 1'b1;
+
+  // GENERATOR
+  bit gen_on [4];
+  int gen_bank_mask = 15;
+  int gen_sets = 8;
+  int gen_salt = 0;
+  bit gen_one_macro = 1'b0;
+  bit gen_reorder = 1'b0;
+  int gen_anomaly = 0;             // anomalies per thousand descriptors
+  int gen_expect = ANY_STATUS;
+  bit gen_probe = 1'b0;
+  int gen_slot [4][4];
+  logic [11:0] gen_next [ALL_BUCKETS];
+  int reorder_block [ALL_BUCKETS][$];
+
+  // NORTH REQUESTERS
+  logic [127:0] north_queue [4][$];
+  int north_mode [4];              // 0 queue only, 1 random keys, 2 one key, 3 key pool
+  int north_percent [4];
+  logic [127:0] north_fixed_key [4];
+  logic [127:0] key_pool [16];
+  logic [127:0] first_cycle_key [4];
+  bit first_cycle_request [4];
+  int tag_expect_edge [4][$];
+  logic [11:0] tag_expect_bucket [4][$];
+  logic [11:0] tag_expect_tag [4][$];
+
+  // EAST RECEIVERS
+  int ready_percent [4];
+  bit hold_valid [4];
+  logic [63:0] hold_desc [4];
+  logic [1:0] hold_status [4];
+  int window_from = -1;
+  int window_to = -1;
+  int window_count = 0;
+  bit [3:0] watch_lanes = '0;
+  int watch_from = 0;
+  int watch_to = 0;
+  int watch_misses [4];
+
+  // RING HOST
+  logic [31:0] frame_header [$];
+  logic [31:0] frame_data [$];
+  bit ring_open = 1'b0;
+  bit ring_word_pending = 1'b0;
+  logic [31:0] ring_word = '0;
+  bit ring_armed = 1'b0;
+  bit ring_run_prev = 1'b0;
+
+  // RUN TOTALS
+  int tag_responses = 0;
+  int ring_outcomes [5];           // by status, then unanswered
+
+  // FIGURES
+  int figure_throughput = -1;
+  string figure_throughput_name = "";
+
+  initial begin
+    for (int lane = 0; lane < 4; lane++) begin
+      west_pointer[lane] = 0;
+      first_cycle_rogue[lane] = -1;
+      west_percent[lane] = 100;
+      gen_on[lane] = 1'b0;
+      north_mode[lane] = 0;
+      north_percent[lane] = 100;
+      north_fixed_key[lane] = '0;
+      first_cycle_key[lane] = '0;
+      first_cycle_request[lane] = 1'b0;
+      ready_percent[lane] = 100;
+      hold_valid[lane] = 1'b0;
+      hold_desc[lane] = '0;
+      hold_status[lane] = '0;
+      watch_misses[lane] = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        credits[lane][bank] = 0;
+        last_credit_cycle[lane][bank] = 0;
+        gen_slot[lane][bank] = 0;
+      end
+    end
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      not_before[i] = 0;
+      overflow_send[i] = 1'b0;
+    end
+    for (int i = 0; i < 16; i++) key_pool[i] = '0;
+    for (int i = 0; i < 5; i++) ring_outcomes[i] = 0;
+    for (int bucket = 0; bucket < ALL_BUCKETS; bucket++) gen_next[bucket] = '0;
+  end
+
+  // CORE CYCLE
+  always @(negedge clk) begin
+    if (model != null) begin
+      core_step();
+      collect_model_errors();
+    end
+    -> tick;
+  end
+
+  task automatic core_step();
+    run_now = core_pipe[3];
+    run_history = {run_history[6:0], run_now};
+    if (cycle == 8) armed = 1'b1;
+
+    // The flops took their reset at this cycle's opening edge.
+    if (!run_history[1] && !reset_applied) begin
+      reset_applied = 1'b1;
+      model.core_reset(cycle);
+      for (int bucket = 0; bucket < ALL_BUCKETS; bucket++) begin
+        gen_next[bucket] = '0;
+        reorder_block[bucket].delete();
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        tag_expect_edge[lane].delete();
+        tag_expect_bucket[lane].delete();
+        tag_expect_tag[lane].delete();
+        hold_valid[lane] = 1'b0;
+      end
+    end
+    if (run_history[1]) reset_applied = 1'b0;
+    if (run_now && !run_history[1]) run_start = cycle;
+
+    check_link();
+    check_tags();
+    east_step();
+    generate_descriptors();
+    west_step();
+    north_step();
+  endtask
+
+  // LINK AND CREDITS
+  task automatic check_link();
+    int offset;
+    if (!armed) return;
+    if ($isunknown(fp_link_up)) fail("fp_link_up is X");
+    if ($isunknown(fp_credit)) fail($sformatf("fp_credit is X (%b)", fp_credit));
+    if (fp_link_up !== run_history[1]) begin
+      fail($sformatf("fp_link_up is %b, expected %b (cycle R at %0d)", fp_link_up, run_history[1], run_start));
+    end
+    if (fp_link_up === 1'b1) begin
+      for (int queue = 0; queue < 16; queue++) begin
+        if (fp_credit[queue] === 1'b1) begin
+          credits[queue / 4][queue % 4]++;
+          last_credit_cycle[queue / 4][queue % 4] = cycle;
+          if (credits[queue / 4][queue % 4] > QUEUE_DEPTH) begin
+            fail($sformatf("queue lane %0d bank %0d returned more than %0d credits", queue / 4, queue % 4, QUEUE_DEPTH));
+            credits[queue / 4][queue % 4] = QUEUE_DEPTH;
+          end
+        end
+      end
+    end else begin
+      if (fp_credit !== '0) fail($sformatf("fp_credit %h while fp_link_up is low", fp_credit));
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int bank = 0; bank < 4; bank++) credits[lane][bank] = 0;
+      end
+    end
+    if (run_now && run_start >= 0) begin
+      offset = cycle - run_start;
+      if (offset < 2 && fp_credit !== '0) fail($sformatf("fp_credit %h in cycle R+%0d", fp_credit, offset));
+      if (offset >= 2 && offset <= 9 && fp_credit !== 16'hffff) begin
+        fail($sformatf("fp_credit %h in cycle R+%0d, expected every queue to pulse", fp_credit, offset));
+      end
+    end
+  endtask
+
+  // TAG RESPONSES
+  task automatic check_tags();
+    for (int lane = 0; lane < 4; lane++) begin
+      logic valid;
+      valid = tag_rsp_valid[lane];
+      if (armed && $isunknown(valid)) fail($sformatf("tag_rsp_valid[%0d] is X", lane));
+      if (valid === 1'b1) begin
+        logic [11:0] bucket;
+        logic [11:0] tag;
+        bucket = tag_rsp_bucket[lane * 12 +: 12];
+        tag = tag_rsp_tag[lane * 12 +: 12];
+        if ($isunknown({bucket, tag})) fail($sformatf("tag response lane %0d has X: bucket %h tag %h", lane, bucket, tag));
+        if (!run_history[1]) fail($sformatf("tag_rsp_valid[%0d] during core reset", lane));
+        if (tag_expect_edge[lane].size() == 0) begin
+          fail($sformatf("tag response on lane %0d with no request (bucket %h tag %0d)", lane, bucket, tag));
+        end else begin
+          int sampled;
+          logic [11:0] expected_bucket;
+          logic [11:0] expected_tag;
+          tag_responses++;
+          sampled = tag_expect_edge[lane].pop_front();
+          expected_bucket = tag_expect_bucket[lane].pop_front();
+          expected_tag = tag_expect_tag[lane].pop_front();
+          if (cycle - sampled > model.worst_tag_latency) model.worst_tag_latency = cycle - sampled;
+          if (cycle - sampled != TAG_LATENCY_CYCLES) begin
+            fail($sformatf("tag response lane %0d after %0d cycles, expected %0d", lane, cycle - sampled, TAG_LATENCY_CYCLES));
+          end
+          if (bucket !== expected_bucket || tag !== expected_tag) begin
+            fail($sformatf("tag response lane %0d: bucket %h tag %0d, expected bucket %h tag %0d",
+                           lane, bucket, tag, expected_bucket, expected_tag));
+          end
+        end
+      end else if (tag_expect_edge[lane].size() > 0 && cycle - tag_expect_edge[lane][0] > TAG_LATENCY_CYCLES + 4) begin
+        fail($sformatf("no tag response on lane %0d for the request sampled at edge %0d", lane, tag_expect_edge[lane][0]));
+        void'(tag_expect_edge[lane].pop_front());
+        void'(tag_expect_bucket[lane].pop_front());
+        void'(tag_expect_tag[lane].pop_front());
+      end
+    end
+  endtask
+
+  // EAST RECEIVERS
+  task automatic east_step();
+    for (int lane = 0; lane < 4; lane++) begin
+      logic valid;
+      logic [63:0] descriptor;
+      logic [1:0] status;
+      bit ready;
+      bit handshake;
+      valid = enq_valid[lane];
+      descriptor = enq_desc[lane * 64 +: 64];
+      status = enq_status[lane * 2 +: 2];
+      handshake = 1'b0;
+      if (armed && $isunknown(valid)) fail($sformatf("enq_valid[%0d] is X", lane));
+      if (valid === 1'b1) begin
+        int id;
+        if ($isunknown({descriptor, status})) fail($sformatf("enq lane %0d valid with X data %h status %b", lane, descriptor, status));
+        if (!run_history[1]) fail($sformatf("enq_valid[%0d] during core reset", lane));
+        if (hold_valid[lane] && (descriptor !== hold_desc[lane] || status !== hold_status[lane])) begin
+          fail($sformatf("enq lane %0d changed while stalled: %h/%0d became %h/%0d",
+                         lane, hold_desc[lane], hold_status[lane], descriptor, status));
+        end
+        id = model.decode(descriptor);
+        if (id >= 0) model.seen(id, cycle);
+      end else if (valid === 1'b0 && hold_valid[lane] && run_history[1]) begin
+        fail($sformatf("enq lane %0d dropped valid while stalled", lane));
+      end
+      ready = (ready_percent[lane] >= 100) ? 1'b1 :
+              (ready_percent[lane] <= 0) ? 1'b0 : ($urandom_range(99) < ready_percent[lane]);
+      enq_ready[lane] = ready;
+      if (valid === 1'b1 && ready) begin
+        handshake = 1'b1;
+        model.release_descriptor(lane, descriptor, int'(status), cycle + 1);
+        if (cycle + 1 >= window_from && cycle + 1 < window_to) window_count++;
+      end
+      if (watch_lanes[lane] && cycle >= watch_from && cycle < watch_to && !handshake) watch_misses[lane]++;
+      hold_valid[lane] = (valid === 1'b1) && !ready;
+      hold_desc[lane] = descriptor;
+      hold_status[lane] = status;
+      model.note_blocked(lane, cycle, (valid === 1'b1) && !ready);
+    end
+  endtask
+
+  // GENERATOR
+  function automatic logic [11:0] make_bucket(int bank, int lane, int slot);
+    logic [7:0] row;
+    row = 8'((slot * 37 + gen_salt) % 256);
+    if (gen_one_macro) row[7] = 1'b0;
+    return {2'(bank), row, 2'(lane)};
+  endfunction
+
+  function automatic void gen_reset();
+    for (int bucket = 0; bucket < ALL_BUCKETS; bucket++) reorder_block[bucket].delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bank = 0; bank < 4; bank++) gen_slot[lane][bank] = 0;
+    end
+  endfunction
+
+  // Tags come in order, or in blocks of sixteen with three random swaps, so that every
+  // arrival stays within fifteen of the head.
+  function automatic logic [11:0] gen_tag(logic [11:0] bucket);
+    logic [11:0] tag;
+    if (!gen_reorder) begin
+      tag = gen_next[bucket];
+      gen_next[bucket] = tag + 12'd1;
+      return tag;
+    end
+    if (reorder_block[bucket].size() == 0) begin
+      int order [16];
+      for (int i = 0; i < 16; i++) order[i] = i;
+      for (int swap = 0; swap < 3; swap++) begin
+        int first;
+        int second;
+        int keep;
+        first = $urandom_range(15);
+        second = $urandom_range(15);
+        keep = order[first];
+        order[first] = order[second];
+        order[second] = keep;
+      end
+      for (int i = 0; i < 16; i++) reorder_block[bucket].push_back(int'(gen_next[bucket]) + order[i]);
+      gen_next[bucket] = gen_next[bucket] + 12'd16;
+    end
+    return 12'(reorder_block[bucket].pop_front());
+  endfunction
+
+  function automatic int new_descriptor(logic [11:0] bucket, logic [11:0] tag, int expect_status);
+    int id;
+    id = model.create(bucket, tag, expect_status);
+    not_before[id] = 0;
+    overflow_send[id] = 1'b0;
+    return id;
+  endfunction
+
+  function automatic int gen_item(int lane, int bank);
+    logic [11:0] bucket;
+    logic [11:0] tag;
+    int id;
+    int expect_status;
+    bucket = make_bucket(bank, lane, gen_slot[lane][bank]);
+    gen_slot[lane][bank] = (gen_slot[lane][bank] + 1) % gen_sets;
+    expect_status = gen_expect;
+    if (gen_anomaly > 0 && $urandom_range(999) < gen_anomaly) begin
+      case ($urandom_range(3))
+        0: tag = gen_next[bucket] - 12'(1 + $urandom_range(30));
+        1: tag = gen_next[bucket] + 12'(16 + $urandom_range(2000));
+        2: tag = gen_next[bucket] - 12'd1;
+        default: begin
+          gen_next[bucket] = gen_next[bucket] + 12'd1;
+          tag = gen_tag(bucket);
+        end
+      endcase
+      expect_status = ANY_STATUS;
+    end else begin
+      tag = gen_tag(bucket);
+    end
+    id = new_descriptor(bucket, tag, expect_status);
+    model.record_probe[id] = gen_probe;
+    return id;
+  endfunction
+
+  task automatic generate_descriptors();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (gen_on[lane]) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          if (gen_bank_mask[bank]) begin
+            while (west_queue[lane][bank].size() < 2) west_queue[lane][bank].push_back(gen_item(lane, bank));
+          end
+        end
+      end
+    end
+  endtask
+
+  // WEST SENDERS
+  task automatic west_step();
+    for (int lane = 0; lane < 4; lane++) begin
+      int id;
+      bit rogue;
+      id = -1;
+      rogue = 1'b0;
+      if (first_cycle_rogue[lane] >= 0 && run_now && cycle == run_start) begin
+        id = first_cycle_rogue[lane];
+        first_cycle_rogue[lane] = -1;
+        rogue = 1'b1;
+      end else if (rogue_queue[lane].size() > 0 && not_before[rogue_queue[lane][0]] <= cycle) begin
+        id = rogue_queue[lane].pop_front();
+        rogue = 1'b1;
+      end else if (fp_link_up === 1'b1 && (west_percent[lane] >= 100 || $urandom_range(99) < west_percent[lane])) begin
+        for (int step = 0; step < 4 && id < 0; step++) begin
+          int bank;
+          bank = (west_pointer[lane] + step) % 4;
+          if (west_queue[lane][bank].size() > 0 && credits[lane][bank] > 0 &&
+              not_before[west_queue[lane][bank][0]] <= cycle) begin
+            id = west_queue[lane][bank].pop_front();
+            credits[lane][bank]--;
+            west_pointer[lane] = (bank + 1) % 4;
+          end
+        end
+      end
+      if (id >= 0) begin
+        bit taken;
+        fp_valid[lane] = 1'b1;
+        fp_desc[lane * 64 +: 64] = encode_descriptor(id);
+        fp_bucket[lane * 12 +: 12] = model.record_bucket[id];
+        fp_tag[lane * 12 +: 12] = model.record_tag[id];
+        taken = (fp_link_up === 1'b1) && run_now;
+        if (rogue && overflow_send[id] && taken) model.dropped_on_overflow(id, cycle + 1);
+        else model.sent(id, lane, cycle + 1, taken);
+      end else begin
+        fp_valid[lane] = 1'b0;
+        if (junk_inputs) begin
+          fp_desc[lane * 64 +: 64] = {$urandom, $urandom};
+          fp_bucket[lane * 12 +: 12] = 12'($urandom);
+          fp_tag[lane * 12 +: 12] = 12'($urandom);
+        end
+      end
+    end
+  endtask
+
+  // NORTH REQUESTERS
+  task automatic north_step();
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [127:0] key;
+      bit request;
+      request = 1'b0;
+      key = '0;
+      if (first_cycle_request[lane]) begin
+        if (run_now && cycle == run_start) begin
+          key = first_cycle_key[lane];
+          request = 1'b1;
+          first_cycle_request[lane] = 1'b0;
+        end
+      end else if (north_queue[lane].size() > 0) begin
+        key = north_queue[lane].pop_front();
+        request = 1'b1;
+      end else if (north_mode[lane] != 0 && (north_percent[lane] >= 100 || $urandom_range(99) < north_percent[lane])) begin
+        request = 1'b1;
+        case (north_mode[lane])
+          1: key = {$urandom, $urandom, $urandom, $urandom};
+          2: key = north_fixed_key[lane];
+          default: key = key_pool[$urandom_range(15)];
+        endcase
+      end
+      if (request) begin
+        tag_req_valid[lane] = 1'b1;
+        tag_req_key[lane * 128 +: 128] = key;
+        if (run_now) begin
+          logic [9:0] bucket;
+          logic [11:0] tag;
+          model.tag_request(lane, key, bucket, tag);
+          tag_expect_edge[lane].push_back(cycle + 1);
+          tag_expect_bucket[lane].push_back({2'(lane), bucket});
+          tag_expect_tag[lane].push_back(tag);
+        end
+      end else begin
+        tag_req_valid[lane] = 1'b0;
+        if (junk_inputs) tag_req_key[lane * 128 +: 128] = {$urandom, $urandom, $urandom, $urandom};
+      end
+    end
+  endtask
+
+  // RING MONITOR
+  always @(negedge ring_clk) begin
+    ring_monitor();
+    -> ring_tick;
+  end
+
+  task automatic ring_monitor();
+    bit ring_run;
+    ring_run = ring_pipe[3];
+    if (ring_cycle == 6) ring_armed = 1'b1;
+    if (!ring_run_prev) begin
+      ring_word_pending = 1'b0;
+      if (ring_armed && ring_out_valid !== 1'b0) fail($sformatf("ring_out_valid is %b during ring reset", ring_out_valid));
+      ring_run_prev = ring_run;
+      return;
+    end
+    ring_run_prev = ring_run;
+    if (ring_armed && $isunknown(ring_out_valid)) fail("ring_out_valid is X");
+    if (ring_out_valid === 1'b1) begin
+      if ($isunknown(ring_out_data)) fail($sformatf("ring_out_data is X (%h)", ring_out_data));
+      if (!ring_word_pending) begin
+        ring_word = ring_out_data;
+        ring_word_pending = 1'b1;
+      end else begin
+        ring_word_pending = 1'b0;
+        if (!ring_open) fail($sformatf("ring frame %h %h with no access open", ring_word, ring_out_data));
+        frame_header.push_back(ring_word);
+        frame_data.push_back(ring_out_data);
+      end
+    end else if (ring_word_pending) begin
+      fail($sformatf("ring header %h without its data word", ring_word));
+      ring_word_pending = 1'b0;
+    end
+  endtask
+
+  // RING HOST
+  // One access at a time: header and data on two ring cycles, then wait for the frame at ring_out.
+  task automatic ring_access(input int hop, input bit write, input logic [7:0] address, input logic [31:0] data,
+                             output int status, output logic [31:0] read_data, output bit answered,
+                             input bit start_now = 1'b0, input int wait_limit = 120);
+    logic [31:0] header;
+    header = {4'(hop), 1'b0, write, 2'b00, 16'h0000, address};
+    frame_header.delete();
+    frame_data.delete();
+    ring_open = 1'b1;
+    answered = 1'b0;
+    status = -1;
+    read_data = '0;
+    if (!start_now) @(ring_tick);
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    @(ring_tick);
+    ring_in_data = data;
+    @(ring_tick);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    for (int wait_cycles = 0; wait_cycles < wait_limit && frame_header.size() == 0; wait_cycles++) @(ring_tick);
+    ring_open = 1'b0;
+    if (frame_header.size() == 0) begin
+      ring_outcomes[4]++;
+      return;
+    end
+    answered = 1'b1;
+    header = frame_header.pop_front();
+    read_data = frame_data.pop_front();
+    status = int'(header[25:24]);
+    ring_outcomes[status]++;
+    if (hop > 5) begin
+      if (header !== {4'(hop - 6), 1'b0, write, 2'b00, 16'h0000, address} || read_data !== data) begin
+        fail($sformatf("unclaimed ring request came back as %h %h", header, read_data));
+      end
+      return;
+    end
+    if (header[31:28] !== 4'd0 || header[27] !== 1'b1 || header[26] !== write || header[23:8] !== 16'h0000 ||
+        header[7:0] !== address) begin
+      fail($sformatf("ring response header %h to request %h", header, {4'(hop), 1'b0, write, 2'b00, 16'h0000, address}));
+    end
+  endtask
+
+  task automatic ring_read(input int hop, input logic [7:0] address, output int status, output logic [31:0] value);
+    bit answered;
+    ring_access(hop, 1'b0, address, 32'h0, status, value, answered);
+    if (!answered) fail($sformatf("no ring response to read hop %0d address %h", hop, address));
+  endtask
+
+  task automatic ring_write(input int hop, input logic [7:0] address, input logic [31:0] value, input int expected_status);
+    bit answered;
+    int status;
+    logic [31:0] echo;
+    ring_access(hop, 1'b1, address, value, status, echo, answered);
+    if (!answered) fail($sformatf("no ring response to write hop %0d address %h", hop, address));
+    else if (status != expected_status) begin
+      fail($sformatf("ring write hop %0d address %h: status %0d, expected %0d", hop, address, status, expected_status));
+    end else if (status == RING_OK && echo !== value) begin
+      fail($sformatf("ring write hop %0d address %h: data word %h, expected the written %h", hop, address, echo, value));
+    end
+  endtask
+
+  task automatic expect_register(int hop, logic [7:0] address, logic [31:0] expected, string name);
+    int status;
+    logic [31:0] value;
+    ring_read(hop, address, status, value);
+    if (status != RING_OK) fail($sformatf("%s: ring status %0d", name, status));
+    else if (value !== expected) fail($sformatf("%s reads %0d (%h), expected %0d", name, value, value, expected));
+  endtask
+
+  task automatic expect_status(int hop, logic [7:0] address, bit write, int expected, string name);
+    int status;
+    logic [31:0] value;
+    bit answered;
+    ring_access(hop, write, address, 32'h0000_5a5a, status, value, answered);
+    if (!answered) fail($sformatf("%s: no ring response", name));
+    else if (status != expected) fail($sformatf("%s: ring status %0d, expected %0d", name, status, expected));
+  endtask
+
+  task automatic set_timeout(int bank, int value);
+    ring_write(HOP_BANK0 + bank, REG_TIMEOUT, 32'(value), RING_OK);
+    model.timeout[bank] = value;
+  endtask
+
+  function automatic logic [31:0] bank_register_model(int bank, logic [7:0] address);
+    case (address)
+      REG_NODE_INFO: return NODE_INFO_BANK;
+      REG_TIMEOUT: return 32'(model.timeout[bank]);
+      REG_RELEASED: return 32'(model.bank_released[bank]);
+      REG_SKIPPED: return 32'(model.bank_skipped[bank]);
+      REG_LATE: return 32'(model.bank_late[bank]);
+      REG_AHEAD: return 32'(model.bank_ahead[bank]);
+      REG_DUPLICATE: return 32'(model.bank_duplicate[bank]);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Compares a bank's counters with the model once the design is idle. CUT_THROUGH and
+  // PARKED are checked as a sum because a B2 arrival may park behind a drain release.
+  task automatic check_bank_counters(int bank, int forced = -1);
+    int status;
+    logic [31:0] cut;
+    logic [31:0] parked;
+    string prefix;
+    prefix = $sformatf("bank %0d ", bank);
+    expect_register(HOP_BANK0 + bank, REG_RELEASED, bank_register_model(bank, REG_RELEASED), {prefix, "RELEASED"});
+    expect_register(HOP_BANK0 + bank, REG_SKIPPED, bank_register_model(bank, REG_SKIPPED), {prefix, "SKIPPED"});
+    expect_register(HOP_BANK0 + bank, REG_LATE, bank_register_model(bank, REG_LATE), {prefix, "LATE"});
+    expect_register(HOP_BANK0 + bank, REG_AHEAD, bank_register_model(bank, REG_AHEAD), {prefix, "AHEAD"});
+    expect_register(HOP_BANK0 + bank, REG_DUPLICATE, bank_register_model(bank, REG_DUPLICATE), {prefix, "DUPLICATE"});
+    expect_register(HOP_BANK0 + bank, REG_ACTIVE_WINDOWS, 32'h0, {prefix, "ACTIVE_WINDOWS"});
+    ring_read(HOP_BANK0 + bank, REG_CUT_THROUGH, status, cut);
+    ring_read(HOP_BANK0 + bank, REG_PARKED, status, parked);
+    if (cut + parked !== 32'(model.bank_ordered[bank])) begin
+      fail($sformatf("%sCUT_THROUGH %0d + PARKED %0d, expected %0d ORDERED releases", prefix, cut, parked,
+                     model.bank_ordered[bank]));
+    end
+    if (forced >= 0) expect_register(HOP_BANK0 + bank, REG_FORCED, 32'(forced), {prefix, "FORCED"});
+  endtask
+
+  task automatic check_top_counters();
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(HOP_TOP, REG_ACCEPTED + 8'(lane), 32'(model.accepted[lane]), $sformatf("top ACCEPTED[%0d]", lane));
+      expect_register(HOP_TOP, REG_RELEASED_LANE + 8'(lane), 32'(model.released_lane[lane]), $sformatf("top RELEASED[%0d]", lane));
+    end
+    expect_register(HOP_TOP, REG_OVERFLOW, 32'(model.overflow), "top OVERFLOW");
+  endtask
+
+  task automatic check_tagger_counters();
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(HOP_TAGGER, REG_REQUESTS + 8'(lane), 32'(model.requests[lane]), $sformatf("tagger REQUESTS[%0d]", lane));
+    end
+  endtask
+
+  // SCENARIO HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  function automatic int lane_of(logic [11:0] bucket);
+    return int'(bucket[1:0]);
+  endfunction
+
+  function automatic int send(logic [11:0] bucket, logic [11:0] tag, int expect_status = ANY_STATUS, int earliest = 0);
+    int id;
+    id = new_descriptor(bucket, tag, expect_status);
+    not_before[id] = earliest;
+    if (distance(tag, gen_next[bucket]) < 2048) gen_next[bucket] = tag + 12'd1;
+    west_queue[lane_of(bucket)][bucket[11:10]].push_back(id);
+    return id;
+  endfunction
+
+  task automatic send_run(logic [11:0] bucket, int first, int count, int expect_status = ORDERED);
+    for (int i = 0; i < count; i++) void'(send(bucket, 12'(first + i), expect_status));
+  endtask
+
+  function automatic bit senders_idle();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rogue_queue[lane].size() > 0 || north_queue[lane].size() > 0) return 1'b0;
+      if (tag_expect_edge[lane].size() > 0) return 1'b0;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (west_queue[lane][bank].size() > 0) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Stopping also sends the rest of every reordered block, so no gap is left to time out.
+  task automatic stop_traffic();
+    for (int lane = 0; lane < 4; lane++) begin
+      gen_on[lane] = 1'b0;
+      north_mode[lane] = 0;
+    end
+    for (int bucket = 0; bucket < ALL_BUCKETS; bucket++) begin
+      while (reorder_block[bucket].size() > 0) begin
+        logic [11:0] full_bucket;
+        int id;
+        full_bucket = 12'(bucket);
+        id = new_descriptor(full_bucket, 12'(reorder_block[bucket].pop_front()), gen_expect);
+        model.record_probe[id] = gen_probe;
+        west_queue[lane_of(full_bucket)][full_bucket[11:10]].push_back(id);
+      end
+    end
+  endtask
+
+  task automatic wait_drained(int limit = 6000);
+    int start;
+    start = cycle;
+    while (!(senders_idle() && model.in_flight == 0)) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("not drained after %0d cycles: %0d descriptors inside", limit, model.in_flight));
+        return;
+      end
+      @(tick);
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic flush_senders();
+    for (int lane = 0; lane < 4; lane++) begin
+      rogue_queue[lane].delete();
+      north_queue[lane].delete();
+      for (int bank = 0; bank < 4; bank++) west_queue[lane][bank].delete();
+    end
+  endtask
+
+  task automatic wait_link_ready();
+    int start;
+    start = cycle;
+    while (!(run_now && run_start >= 0 && cycle >= run_start + 10)) begin
+      if (cycle - start > 400) begin
+        fail("fp_link_up and the initial credits did not come after reset");
+        return;
+      end
+      @(tick);
+    end
+  endtask
+
+  task automatic assert_core_reset();
+    @(tick);
+    #(0.1) rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(tick);
+    #(0.1) rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(int width);
+    assert_core_reset();
+    wait_cycles(width);
+    release_core_reset();
+    wait_link_ready();
+  endtask
+
+  task automatic wait_ring_ready();
+    while (!ring_pipe[3]) @(ring_tick);
+    @(ring_tick);
+  endtask
+
+  // R9: a tag request in cycle R and a descriptor at the first credit, after every reset.
+  task automatic first_cycle_traffic(int lane, logic [11:0] bucket);
+    first_cycle_request[lane] = 1'b1;
+    first_cycle_key[lane] = model.key_for_bucket(10'($urandom_range(1023)), {4{$urandom}});
+    first_allowed = send(bucket, gen_next[bucket], ANY_STATUS);
+  endtask
+
+  task automatic check_first_cycle_traffic();
+    if (model.record_send_edge[first_allowed] != run_start + 3) begin
+      fail($sformatf("first descriptor after reset was sampled at edge %0d, the first credit allowed edge %0d",
+                     model.record_send_edge[first_allowed], run_start + 3));
+    end
+  endtask
+
+  task automatic bring_up();
+    first_cycle_traffic(0, {2'd3, 8'd255, 2'd3});
+    wait_cycles(40);
+    @(ring_tick);
+    #(1.0) ring_rst_n = 1'b1;
+    release_core_reset();
+    wait_link_ready();
+    check_first_cycle_traffic();
+    wait_ring_ready();
+  endtask
+
+  task automatic traffic_on(int percent = 100);
+    for (int lane = 0; lane < 4; lane++) begin
+      gen_on[lane] = 1'b1;
+      west_percent[lane] = percent;
+    end
+  endtask
+
+  task automatic north_on(int mode, int percent = 100);
+    for (int lane = 0; lane < 4; lane++) begin
+      north_mode[lane] = mode;
+      north_percent[lane] = percent;
+    end
+  endtask
+
+  task automatic ready_all(int percent);
+    for (int lane = 0; lane < 4; lane++) ready_percent[lane] = percent;
+  endtask
+
+  task automatic measure(int length, output int count);
+    window_count = 0;
+    window_from = cycle + 2;
+    window_to = window_from + length;
+    wait_cycles(length + 2);
+    count = window_count;
+    window_from = -1;
+    window_to = -1;
+  endtask
+
+  task automatic fill_key_pool(int lane_bucket_base);
+    for (int i = 0; i < 16; i++) begin
+      key_pool[i] = model.key_for_bucket(10'(lane_bucket_base + (i % 4) + 64 * (i / 4)), {$urandom, $urandom, $urandom, $urandom});
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int probe;
+    int count;
+    probe = send({2'd0, 10'h000}, 12'd0, ORDERED);
+    model.record_probe[probe] = 1'b1;
+    north_queue[1].push_back(model.key_for_bucket(10'h155, {4{32'h1234_5678}}));
+    wait_cycles(30);
+    if (model.record_first_seen[probe] - model.record_send_edge[probe] != CUT_THROUGH_CYCLES) begin
+      fail($sformatf("cut-through into an idle pipeline took %0d cycles, expected %0d",
+                     model.record_first_seen[probe] - model.record_send_edge[probe], CUT_THROUGH_CYCLES));
+    end
+
+    gen_reset();
+    gen_expect = ORDERED;
+    gen_probe = 1'b1;
+    ready_all(100);
+    traffic_on();
+    north_on(1);
+    wait_cycles(300);
+    measure(2000, count);
+    figure_throughput = count / 2;
+    figure_throughput_name = "descriptors_per_kcycle";
+    stop_traffic();
+    wait_drained();
+    check_top_counters();
+  endtask
+
+  task automatic test_reorder();
+    int count;
+    gen_reset();
+    gen_reorder = 1'b1;
+    gen_expect = ORDERED;
+    ready_all(100);
+    traffic_on();
+    north_on(3);
+    fill_key_pool(40);
+    wait_cycles(300);
+    measure(2000, count);
+    figure_throughput = count / 2;
+    figure_throughput_name = "reorder_descriptors_per_kcycle";
+    stop_traffic();
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(HOP_BANK0 + bank, REG_SKIPPED, 32'h0, $sformatf("bank %0d SKIPPED", bank));
+      expect_register(HOP_BANK0 + bank, REG_ACTIVE_WINDOWS, 32'h0, $sformatf("bank %0d ACTIVE_WINDOWS", bank));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    logic [11:0] bucket;
+    logic [11:0] gap_bucket;
+    int rogue;
+    int start;
+    int late_zero;
+    int late_one;
+
+    // R1: one east lane held, the others keep one release per cycle
+    gen_reset();
+    gen_expect = ORDERED;
+    ready_all(100);
+    traffic_on();
+    wait_cycles(200);
+    ready_percent[2] = 0;
+    watch_lanes = 4'b1011;
+    watch_from = cycle + 40;
+    watch_to = cycle + 200;
+    wait_cycles(200);
+    ready_percent[2] = 100;
+    watch_lanes = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != 2 && watch_misses[lane] != 0) begin
+        fail($sformatf("east lane %0d missed %0d release cycles while lane 2 was held", lane, watch_misses[lane]));
+      end
+    end
+    wait_cycles(200);
+    stop_traffic();
+    wait_drained();
+
+    // Overflow: the sender breaks the credit rule into a full queue
+    ready_percent[1] = 0;
+    bucket = make_bucket(1, 0, 200);
+    send_run(bucket, int'(gen_next[bucket]), 40);
+    start = cycle;
+    while (!(credits[0][1] == 0 && west_queue[0][1].size() > 0 && cycle - last_credit_cycle[0][1] > 64)) begin
+      if (cycle - start > 2000) begin
+        fail("queue lane 0 bank 1 never filled");
+        break;
+      end
+      @(tick);
+    end
+    rogue = new_descriptor(make_bucket(1, 0, 201), 12'd0, ANY_STATUS);
+    model.record_never[rogue] = 1'b1;
+    overflow_send[rogue] = 1'b1;
+    rogue_queue[0].push_back(rogue);
+    wait_cycles(10);
+    expect_register(HOP_TOP, REG_OVERFLOW, 32'd1, "top OVERFLOW");
+    expect_register(HOP_TOP, REG_ACCEPTED, 32'(model.accepted[0]), "top ACCEPTED[0]");
+    ready_percent[1] = 100;
+    wait_drained();
+
+    // R7: the timer pauses while the bank holds no egress credit
+    set_timeout(3, 50);
+    ready_percent[3] = 0;
+    bucket = make_bucket(3, 0, 10);
+    send_run(bucket, 0, EGRESS_DEPTH);
+    wait_cycles(40);
+    gap_bucket = make_bucket(3, 1, 11);
+    late_one = send(gap_bucket, 12'd1, ORDERED);
+    wait_cycles(4 * 50 + 25);
+    late_zero = send(gap_bucket, 12'd0, ORDERED);
+    wait_cycles(50);
+    ready_percent[3] = 100;
+    wait_drained();
+    expect_register(HOP_BANK0 + 3, REG_SKIPPED, 32'h0, "bank 3 SKIPPED after a held egress");
+    if (model.record_release_edge[late_zero] > model.record_release_edge[late_one]) begin
+      fail("gap descriptor released after its successor");
+    end
+
+    // Random ready on every lane
+    gen_salt = 3;
+    ready_all(60);
+    traffic_on();
+    wait_cycles(800);
+    stop_traffic();
+    ready_all(100);
+    wait_drained();
+    check_top_counters();
+  endtask
+
+  task automatic test_bank_hazards();
+    logic [11:0] bucket;
+    logic [11:0] other;
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 200);
+    ready_all(100);
+
+    // R2: one bucket every cycle, 7 6 5 after 4
+    bucket = {2'd0, 8'd3, 2'd0};
+    send_run(bucket, 0, 5);
+    void'(send(bucket, 12'd7, ORDERED));
+    void'(send(bucket, 12'd6, ORDERED));
+    void'(send(bucket, 12'd5, ORDERED));
+    send_run(bucket, 8, 8);
+    wait_drained();
+
+    // R3: 101 100 102 103
+    bucket = {2'd1, 8'd5, 2'd1};
+    send_run(bucket, 0, 100);
+    void'(send(bucket, 12'd101, ORDERED));
+    void'(send(bucket, 12'd100, ORDERED));
+    void'(send(bucket, 12'd102, ORDERED));
+    void'(send(bucket, 12'd103, ORDERED));
+    wait_drained();
+
+    // R4: window write-back and cut-through on one macro, swept over the edge
+    for (int offset = 0; offset < 8; offset++) begin
+      bucket = {2'd2, 8'(16 + offset), 2'd0};
+      other = (offset % 2 == 0) ? {2'd2, 8'(16 + offset), 2'd1} : {2'd2, 8'(48 + offset), 2'd1};
+      send_run(other, 0, 2);
+      void'(send(other, 12'd3, ORDERED));
+      wait_cycles(30);
+      send_run(bucket, 0, 12);
+      void'(send(other, 12'd2, ORDERED, cycle + 2 + offset));
+      wait_drained();
+      void'(send(other, 12'd4, ORDERED));
+      void'(send(bucket, 12'd12, ORDERED));
+      wait_drained();
+    end
+
+    // R6: head h missing with h+1 parked, then h and h+2 back to back beside a cut-through stream
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      bucket = {2'd3, 8'(60 + spacing), 2'd1};
+      other = {2'd3, 8'(64 + spacing), 2'd2};
+      send_run(bucket, 0, 10);
+      wait_drained();
+      void'(send(bucket, 12'd11, ORDERED));
+      wait_cycles(20);
+      send_run(other, 0, 16);
+      void'(send(bucket, 12'd10, ORDERED, cycle + 2));
+      void'(send(bucket, 12'd12, ORDERED, cycle + 3 + spacing));
+      void'(send(bucket, 12'd13, ORDERED));
+      wait_drained();
+    end
+
+    // Expected-tag write buffer under pressure on one macro
+    // Twenty-four buckets keep the windows below WINDOWS and every gap shorter than TIMEOUT,
+    // so every release stays ORDERED.
+    set_timeout(3, TIMEOUT_DEFAULT);
+    gen_reset();
+    gen_bank_mask = 4'b1000;
+    gen_sets = 6;
+    gen_one_macro = 1'b1;
+    gen_reorder = 1'b1;
+    gen_expect = ORDERED;
+    traffic_on();
+    wait_cycles(500);
+    stop_traffic();
+    wait_drained();
+    gen_sets = 64;
+    gen_reorder = 1'b0;
+    traffic_on();
+    wait_cycles(300);
+    stop_traffic();
+    wait_drained();
+    gen_sets = 8;
+    gen_bank_mask = 15;
+    gen_one_macro = 1'b0;
+
+    // Head 4 missing with 5 parked, then 4 and 6 back to back
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      bucket = {2'd0, 8'(100 + spacing), 2'd2};
+      send_run(bucket, 0, 4);
+      wait_drained();
+      void'(send(bucket, 12'd5, ORDERED));
+      wait_cycles(20);
+      void'(send(bucket, 12'd4, ORDERED));
+      void'(send(bucket, 12'd6, ORDERED, cycle + 1 + spacing));
+      wait_drained();
+    end
+
+    // 4 and 21 back to back with 5 parked, where 21 may park in the slot being drained
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      bucket = {2'd1, 8'(120 + spacing), 2'd3};
+      send_run(bucket, 0, 4);
+      wait_drained();
+      void'(send(bucket, 12'd5, ORDERED));
+      wait_cycles(20);
+      void'(send(bucket, 12'd4, ORDERED));
+      void'(send(bucket, 12'd21, ANY_STATUS, cycle + 1 + spacing));
+      wait_cycles(20);
+      send_run(bucket, 6, 15);
+      void'(send(bucket, 12'd22, ORDERED));
+      wait_drained();
+    end
+    for (int bank = 0; bank < 4; bank++) check_bank_counters(bank);
+  endtask
+
+  task automatic test_full_table();
+    int missing;
+    int arrival;
+    int head_one;
+    ready_all(100);
+
+    // R8: every window busy, the missing head queued behind the arrival that needs a window
+    for (int window = 0; window < WINDOWS; window++) void'(send({2'd0, 8'(window), 2'd0}, 12'd1, ANY_STATUS));
+    head_one = 0;
+    wait_cycles(120);
+    expect_register(HOP_BANK0, REG_ACTIVE_WINDOWS, 32'(WINDOWS), "bank 0 ACTIVE_WINDOWS with every window busy");
+    arrival = send({2'd0, 8'(WINDOWS), 2'd0}, 12'd1, ORDERED);
+    missing = send({2'd0, 8'd0, 2'd0}, 12'd0, LATE);
+    wait_cycles(60);
+    if (model.record_state[missing] != RELEASED) fail("missing head stuck behind a forced timeout");
+    for (int window = 1; window <= WINDOWS; window++) void'(send({2'd0, 8'(window), 2'd0}, 12'd0, ORDERED));
+    wait_drained();
+    if (model.record_status[0] != ORDERED) fail("the oldest window was not the one expired");
+    check_bank_counters(0, 1);
+
+    // Forced timeouts on a second bank, windows spread over every lane
+    for (int window = 0; window < WINDOWS + 4; window++) begin
+      void'(send({2'd2, 8'(window / 4), 2'(window % 4)}, 12'd2, ANY_STATUS));
+    end
+    wait_cycles(200);
+    for (int window = 0; window < WINDOWS + 4; window++) begin
+      void'(send({2'd2, 8'(window / 4), 2'(window % 4)}, 12'd0, ANY_STATUS));
+      void'(send({2'd2, 8'(window / 4), 2'(window % 4)}, 12'd1, ANY_STATUS));
+    end
+    wait_drained();
+    begin
+      int status;
+      logic [31:0] forced;
+      ring_read(HOP_BANK0 + 2, REG_FORCED, status, forced);
+      if (status != RING_OK || forced < 4) fail($sformatf("bank 2 FORCED %0d with %0d windows asked for", forced, WINDOWS + 4));
+    end
+    expect_register(HOP_BANK0 + 2, REG_ACTIVE_WINDOWS, 32'h0, "bank 2 ACTIVE_WINDOWS");
+  endtask
+
+  task automatic test_tagger();
+    logic [127:0] key;
+    ready_all(100);
+
+    // R5: buckets 4k and 4k+1 back to back, with spacings
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+          north_queue[lane].push_back(model.key_for_bucket(10'(4 * (10 + spacing)), {4{$urandom}}));
+          for (int idle = 0; idle < spacing; idle++) north_queue[lane].push_back('0);
+          north_queue[lane].push_back(model.key_for_bucket(10'(4 * (10 + spacing) + 1), {4{$urandom}}));
+        end
+      end
+      wait_cycles(30);
+    end
+
+    // Same word, every field, every cycle
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 64; i++) north_queue[lane].push_back(model.key_for_bucket(10'(512 + 4 * lane + (i % 4)), {4{$urandom}}));
+    end
+    wait_cycles(100);
+
+    // One bucket every cycle through a counter wrap, other lanes on pools and random keys
+    north_fixed_key[0] = model.key_for_bucket(10'h3ff, {$urandom, $urandom, $urandom, $urandom});
+    north_mode[0] = 2;
+    fill_key_pool(700);
+    north_mode[1] = 3;
+    north_mode[2] = 1;
+    north_mode[3] = 3;
+    north_percent[3] = 50;
+    wait_cycles(TAG_RANGE + 120);
+    stop_traffic();
+    wait_cycles(10);
+    check_tagger_counters();
+  endtask
+
+  task automatic test_core_reset();
+    logic [11:0] bucket;
+    int late_probe;
+    int status;
+    logic [31:0] value;
+
+    // Core reset alone in the middle of traffic
+    gen_reset();
+    gen_reorder = 1'b1;
+    ready_all(70);
+    traffic_on();
+    north_on(1);
+    wait_cycles(400);
+    stop_traffic();
+    flush_senders();
+    assert_core_reset();
+    wait_cycles(12);
+    late_probe = new_descriptor({2'd1, 8'd9, 2'd2}, 12'd0, ANY_STATUS);
+    model.record_never[late_probe] = 1'b1;
+    rogue_queue[2].push_back(late_probe);
+    first_cycle_rogue[3] = new_descriptor({2'd0, 8'd9, 2'd3}, 12'd0, ANY_STATUS);
+    model.record_never[first_cycle_rogue[3]] = 1'b1;
+    gen_reset();
+    for (int lane = 1; lane < 4; lane++) begin
+      first_cycle_request[lane] = 1'b1;
+      first_cycle_key[lane] = model.key_for_bucket(10'(lane * 100 + 3), {4{$urandom}});
+    end
+    first_cycle_traffic(0, {2'd3, 8'd7, 2'd1});
+    release_core_reset();
+    wait_link_ready();
+    check_first_cycle_traffic();
+    wait_drained();
+    ready_all(100);
+
+    // Advance the four fields of one word before a second reset
+    for (int field = 0; field < 4; field++) begin
+      bucket = {2'd2, 8'd33, 2'(field)};
+      send_run(bucket, 0, 5 + field);
+      for (int i = 0; i < 3 + field; i++) north_queue[field].push_back(model.key_for_bucket(10'(132 + field), {4{$urandom}}));
+    end
+    wait_drained();
+
+    // Reset with the egress held, windows parked and queues full
+    ready_all(0);
+    for (int field = 0; field < 4; field++) begin
+      bucket = {2'd2, 8'd40, 2'(field)};
+      void'(send(bucket, 12'd2, ANY_STATUS));
+      send_run({2'd2, 8'd41, 2'(field)}, 0, 12, ANY_STATUS);
+    end
+    wait_cycles(120);
+    assert_core_reset();
+    wait_cycles(8);
+    expect_status(HOP_TOP, REG_STATUS, 1'b0, RING_CORE_IN_RESET, "top STATUS during core reset");
+    expect_status(HOP_BANK0 + 2, REG_RELEASED, 1'b0, RING_CORE_IN_RESET, "bank 2 RELEASED during core reset");
+    flush_senders();
+    ready_all(100);
+    first_cycle_traffic(1, {2'd0, 8'd200, 2'd1});
+    release_core_reset();
+    wait_link_ready();
+    check_first_cycle_traffic();
+    wait_cycles(40);
+    expect_register(HOP_BANK0 + 2, REG_ACTIVE_WINDOWS, 32'h0, "bank 2 ACTIVE_WINDOWS after reset");
+    expect_register(HOP_BANK0 + 2, REG_RELEASED, 32'h0, "bank 2 RELEASED after reset");
+    expect_register(HOP_TOP, REG_ACCEPTED, 32'h0, "top ACCEPTED[0] after reset");
+    expect_register(HOP_TOP, REG_STATUS, 32'h1, "top STATUS after reset");
+
+    // Stale words must read as zero after the reset
+    for (int field = 3; field >= 0; field--) begin
+      bucket = {2'd2, 8'd33, 2'(field)};
+      send_run(bucket, 0, 2);
+      north_queue[field].push_back(model.key_for_bucket(10'(132 + field), {4{$urandom}}));
+      north_queue[field].push_back(model.key_for_bucket(10'(132 + (field ^ 1)), {4{$urandom}}));
+    end
+    wait_drained();
+    check_bank_counters(2);
+    check_top_counters();
+  endtask
+
+  task automatic test_ring_reset();
+    int status;
+    logic [31:0] value;
+    bit answered;
+    gen_reset();
+    ready_all(80);
+    traffic_on();
+    north_on(1, 60);
+    wait_cycles(200);
+
+    // Ring reset with an access open: no answer is required, and none may be garbled
+    fork
+      ring_access(HOP_BANK0 + 3, 1'b0, REG_NODE_INFO, 32'h0, status, value, answered, 1'b0, 60);
+      begin
+        repeat (4) @(ring_tick);
+        #(1.0) ring_rst_n = 1'b0;
+        repeat (3) @(ring_tick);
+        #(1.0) ring_rst_n = 1'b1;
+      end
+    join
+    if (answered && (status != RING_OK || value !== NODE_INFO_BANK)) begin
+      fail($sformatf("access across a ring reset answered status %0d data %h", status, value));
+    end
+
+    // Second ring reset with the ring idle, then an access in the first cycle after it
+    @(ring_tick);
+    #(1.0) ring_rst_n = 1'b0;
+    repeat (5) @(ring_tick);
+    #(1.0) ring_rst_n = 1'b1;
+    while (!ring_pipe[3]) @(ring_tick);
+    ring_access(HOP_BANK0 + 2, 1'b0, REG_NODE_INFO, 32'h0, status, value, answered, 1'b1);
+    if (!answered || status != RING_OK || value !== NODE_INFO_BANK) begin
+      fail($sformatf("first access after ring reset: answered %0d status %0d data %h", answered, status, value));
+    end
+    expect_register(HOP_TOP, REG_STATUS, 32'h1, "top STATUS");
+    expect_register(HOP_TAGGER, REG_NODE_INFO, NODE_INFO_TAGGER, "tagger NODE_INFO");
+    wait_cycles(200);
+    stop_traffic();
+    ready_all(100);
+    wait_drained();
+    check_top_counters();
+    check_tagger_counters();
+  endtask
+
+  task automatic test_ring();
+    int status;
+    logic [31:0] value;
+    bit answered;
+    logic [11:0] bucket;
+
+    // Identity of every node
+    expect_register(HOP_TOP, REG_NODE_INFO, NODE_INFO_TOP, "top NODE_INFO");
+    expect_register(HOP_TAGGER, REG_NODE_INFO, NODE_INFO_TAGGER, "tagger NODE_INFO");
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(HOP_BANK0 + bank, REG_NODE_INFO, NODE_INFO_BANK, $sformatf("bank %0d NODE_INFO", bank));
+      expect_register(HOP_BANK0 + bank, REG_TIMEOUT, 32'(TIMEOUT_DEFAULT), $sformatf("bank %0d TIMEOUT", bank));
+    end
+
+    // TIMEOUT write and read back, R14 back to back
+    for (int bank = 0; bank < 4; bank++) begin
+      ring_write(HOP_BANK0 + bank, REG_TIMEOUT, 32'(300 + bank), RING_OK);
+      ring_access(HOP_BANK0 + bank, 1'b0, REG_TIMEOUT, 32'h0, status, value, answered, 1'b1);
+      if (!answered || status != RING_OK || value !== 32'(300 + bank)) begin
+        fail($sformatf("bank %0d TIMEOUT back-to-back read: answered %0d status %0d data %h", bank, answered, status, value));
+      end
+      model.timeout[bank] = 300 + bank;
+    end
+    ring_access(HOP_TAGGER, 1'b0, REG_NODE_INFO, 32'h0, status, value, answered, 1'b1);
+    if (!answered || status != RING_OK || value !== NODE_INFO_TAGGER) fail("back-to-back read of another node failed");
+
+    // Unknown addresses, read-only registers, unclaimed frames
+    expect_status(HOP_TOP, 8'h0b, 1'b0, RING_NO_REGISTER, "top address 0x0b");
+    expect_status(HOP_TOP, REG_NODE_INFO, 1'b1, RING_NO_REGISTER, "write to top NODE_INFO");
+    expect_status(HOP_TOP, REG_STATUS, 1'b1, RING_NO_REGISTER, "write to top STATUS");
+    expect_status(HOP_TAGGER, 8'h05, 1'b0, RING_NO_REGISTER, "tagger address 0x05");
+    expect_status(HOP_TAGGER, REG_REQUESTS, 1'b1, RING_NO_REGISTER, "write to tagger REQUESTS");
+    expect_status(HOP_BANK0 + 1, 8'h0b, 1'b0, RING_NO_REGISTER, "bank 1 address 0x0b");
+    expect_status(HOP_BANK0 + 3, 8'hff, 1'b0, RING_NO_REGISTER, "bank 3 address 0xff");
+    expect_status(HOP_BANK0 + 2, REG_RELEASED, 1'b1, RING_NO_REGISTER, "write to bank 2 RELEASED");
+    ring_access(7, 1'b0, 8'h03, 32'hfeed_beef, status, value, answered);
+    if (!answered) fail("a frame for hop 7 did not come back around the ring");
+
+    // Traffic with every status, then every counter
+    ready_all(100);
+    for (int bank = 0; bank < 4; bank++) begin
+      bucket = {2'(bank), 8'd77, 2'(bank)};
+      send_run(bucket, 0, 6);
+      void'(send(bucket, 12'd2, LATE));
+      void'(send(bucket, 12'd40, AHEAD));
+      void'(send(bucket, 12'd8, ORDERED));
+      void'(send(bucket, 12'd8, DUPLICATE));
+      void'(send(bucket, 12'd6, ORDERED));
+      void'(send(bucket, 12'd7, ORDERED));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 5 + lane; i++) north_queue[lane].push_back({$urandom, $urandom, $urandom, $urandom});
+    end
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) begin
+      check_bank_counters(bank, 0);
+      expect_register(HOP_BANK0 + bank, REG_TIMEOUT, 32'(300 + bank), $sformatf("bank %0d TIMEOUT", bank));
+    end
+    check_top_counters();
+    check_tagger_counters();
+    expect_register(HOP_TOP, REG_STATUS, 32'h1, "top STATUS");
+
+    // Core in reset answers at once
+    assert_core_reset();
+    wait_cycles(10);
+    expect_status(HOP_TAGGER, REG_NODE_INFO, 1'b0, RING_CORE_IN_RESET, "tagger read in core reset");
+    expect_status(HOP_BANK0 + 1, REG_TIMEOUT, 1'b1, RING_CORE_IN_RESET, "bank 1 write in core reset");
+    release_core_reset();
+    wait_link_ready();
+    expect_register(HOP_BANK0 + 1, REG_TIMEOUT, 32'(TIMEOUT_DEFAULT), "bank 1 TIMEOUT after core reset");
+
+    // R13: a core reset pulse swept across an open read
+    for (int offset = 0; offset < 14; offset++) begin
+      ring_write(HOP_BANK0 + 3, REG_TIMEOUT, 32'h0000_1234, RING_OK);
+      fork
+        ring_access(HOP_BANK0 + 3, 1'b0, REG_TIMEOUT, 32'h0, status, value, answered);
+        begin
+          repeat (offset * 7) @(tick);
+          assert_core_reset();
+          wait_cycles(6);
+          release_core_reset();
+        end
+      join
+      if (!answered) fail($sformatf("no answer with a core reset %0d cycles into the read", offset * 7));
+      else if (status == RING_OK && value !== 32'h0000_1234 && value !== 32'(TIMEOUT_DEFAULT)) begin
+        fail($sformatf("read across a core reset answered OK with stale data %h", value));
+      end else if (status == RING_NO_REGISTER) begin
+        fail("read across a core reset answered NO_REGISTER");
+      end
+      wait_link_ready();
+      expect_register(HOP_BANK0 + 3, REG_TIMEOUT, 32'(TIMEOUT_DEFAULT), "bank 3 TIMEOUT after the reset pulse");
+      expect_register(HOP_BANK0 + 3, REG_NODE_INFO, NODE_INFO_BANK, "bank 3 NODE_INFO after the reset pulse");
+    end
+  endtask
+
+  task automatic test_statuses();
+    logic [11:0] bucket;
+    int first;
+    int second;
+    ready_all(100);
+    set_timeout(1, 100);
+    set_timeout(2, 0);
+
+    // LATE and AHEAD at the distance limits
+    bucket = {2'd0, 8'd12, 2'd0};
+    send_run(bucket, 0, 5);
+    void'(send(bucket, 12'd2, LATE));
+    void'(send(bucket, 12'd4, LATE));
+    void'(send(bucket, 12'd21, AHEAD));
+    void'(send(bucket, 12'(5 + 2047), AHEAD));
+    void'(send(bucket, 12'(5 + 2048), LATE));
+    void'(send(bucket, 12'd20, ORDERED));
+    wait_cycles(20);
+    send_run(bucket, 5, 15);
+    void'(send(bucket, 12'd21, ORDERED));
+    wait_drained();
+
+    // DUPLICATE of parked tags
+    bucket = {2'd0, 8'd13, 2'd1};
+    void'(send(bucket, 12'd2, ORDERED));
+    void'(send(bucket, 12'd2, DUPLICATE));
+    void'(send(bucket, 12'd3, ORDERED));
+    void'(send(bucket, 12'd3, DUPLICATE));
+    wait_cycles(20);
+    send_run(bucket, 0, 2);
+    wait_drained();
+
+    // Timeout skip of one tag
+    bucket = {2'd1, 8'd14, 2'd0};
+    first = send(bucket, 12'd1, ORDERED);
+    wait_drained(400);
+    $display("skip of one tag with TIMEOUT 100 released after %0d cycles", model.record_first_seen[first] - model.record_send_edge[first]);
+    if (model.record_first_seen[first] - model.record_send_edge[first] > 100 + 40) begin
+      fail($sformatf("skip after TIMEOUT 100 took %0d cycles", model.record_first_seen[first] - model.record_send_edge[first]));
+    end
+
+    // Timer restart: the second gap waits a full TIMEOUT again
+    bucket = {2'd1, 8'd15, 2'd2};
+    first = send(bucket, 12'd1, ORDERED);
+    second = send(bucket, 12'd3, ORDERED);
+    wait_drained(600);
+    if (model.record_first_seen[second] - model.record_first_seen[first] > 100 + 40) begin
+      fail($sformatf("second skip came %0d cycles after the first release", model.record_first_seen[second] - model.record_first_seen[first]));
+    end
+
+    // Consecutive empty heads go in one expiry
+    bucket = {2'd1, 8'd16, 2'd3};
+    first = send(bucket, 12'd4, ORDERED);
+    wait_drained(400);
+    if (model.record_first_seen[first] - model.record_send_edge[first] > 100 + 40) fail("four skips took more than one TIMEOUT");
+
+    // Arrivals behind a skip are LATE
+    bucket = {2'd1, 8'd17, 2'd1};
+    void'(send(bucket, 12'd2, ORDERED));
+    wait_drained(400);
+    void'(send(bucket, 12'd0, LATE));
+    void'(send(bucket, 12'd1, LATE));
+    void'(send(bucket, 12'd3, ORDERED));
+    wait_drained();
+
+    // Every window of a bank times out after the same delay
+    begin
+      int ids [WINDOWS];
+      int shortest;
+      int longest;
+      for (int window = 0; window < WINDOWS; window++) ids[window] = send({2'd1, 8'(100 + window), 2'd0}, 12'd1, ORDERED);
+      wait_drained(800);
+      shortest = 1 << 30;
+      longest = 0;
+      for (int window = 0; window < WINDOWS; window++) begin
+        int delay;
+        delay = model.record_first_seen[ids[window]] - model.record_send_edge[ids[window]];
+        if (delay < shortest) shortest = delay;
+        if (delay > longest) longest = delay;
+      end
+      $display("skips in %0d windows with TIMEOUT 100 released after %0d to %0d cycles", WINDOWS, shortest, longest);
+      if (longest - shortest > 2) fail($sformatf("window timeouts took %0d to %0d cycles with TIMEOUT 100", shortest, longest));
+    end
+
+    // TIMEOUT 0 acts as 1
+    bucket = {2'd2, 8'd18, 2'd0};
+    first = send(bucket, 12'd1, ORDERED);
+    wait_drained(200);
+    if (model.record_first_seen[first] - model.record_send_edge[first] > CUT_THROUGH_CYCLES + 12) begin
+      fail("TIMEOUT 0 did not expire at once");
+    end
+    for (int bank = 0; bank < 3; bank++) check_bank_counters(bank);
+  endtask
+
+  task automatic test_random();
+    int length;
+    gen_reset();
+    gen_salt = $urandom_range(255);
+    gen_sets = 4 + $urandom_range(12);
+    gen_anomaly = 40;
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 40 + $urandom_range(200));
+    fill_key_pool($urandom_range(900));
+    for (int phase = 0; phase < 6; phase++) begin
+      gen_reorder = $urandom_range(1);
+      for (int lane = 0; lane < 4; lane++) begin
+        gen_on[lane] = ($urandom_range(3) != 0);
+        west_percent[lane] = 30 + $urandom_range(70);
+        north_mode[lane] = $urandom_range(3);
+        north_percent[lane] = 20 + $urandom_range(80);
+        ready_percent[lane] = ($urandom_range(4) == 0) ? 100 : 20 + $urandom_range(80);
+      end
+      length = 300 + $urandom_range(300);
+      if (phase == 3) begin
+        fork
+          wait_cycles(length);
+          begin
+            int status;
+            logic [31:0] value;
+            repeat (3) ring_read(HOP_BANK0 + $urandom_range(3), REG_RELEASED, status, value);
+          end
+        join
+      end else begin
+        wait_cycles(length);
+      end
+    end
+    stop_traffic();
+    ready_all(100);
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) check_bank_counters(bank);
+    check_top_counters();
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    model.finish();
+    collect_model_errors();
+    if (armed && fp_link_up === 1'b1) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          if (credits[lane][bank] != QUEUE_DEPTH && senders_idle()) begin
+            fail($sformatf("queue lane %0d bank %0d holds %0d credits at the end, expected %0d",
+                           lane, bank, credits[lane][bank], QUEUE_DEPTH));
+          end
+        end
+      end
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE descriptors_per_kcycle %0d", figure_throughput);
+      $display("FIGURE tag_latency_cycles %0d", model.worst_tag_latency);
+      $display("FIGURE cut_through_cycles %0d", model.worst_cut_through);
+    end else if (figure_throughput_name != "") begin
+      $display("FIGURE %s %0d", figure_throughput_name, figure_throughput);
+    end
+    $display("run %s: %0d cycles, %0d descriptors, %0d dropped by reset", test_name, cycle, model.records, model.total_dropped);
+    $display("releases ORDERED %0d LATE %0d AHEAD %0d DUPLICATE %0d, skipped tags %0d, tag responses %0d",
+             model.total_status[ORDERED], model.total_status[LATE], model.total_status[AHEAD],
+             model.total_status[DUPLICATE], model.total_skipped, tag_responses);
+    $display("ring answers OK %0d CORE_IN_RESET %0d NO_REGISTER %0d ABORTED %0d, unanswered %0d",
+             ring_outcomes[RING_OK], ring_outcomes[RING_CORE_IN_RESET], ring_outcomes[RING_NO_REGISTER],
+             ring_outcomes[RING_ABORTED], ring_outcomes[4]);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks, first: %s", failures, first_failure);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(60000.0);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    for (int i = 0; i < 32; i++) begin
+      logic [9:0] bucket;
+      bucket = 10'($urandom);
+      if (hash_bucket(model.key_for_bucket(bucket, {4{$urandom}})) !== bucket) fail("key solver of the reference model is wrong");
+    end
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "reorder": test_reorder();
+      "backpressure": test_backpressure();
+      "bank_hazards": test_bank_hazards();
+      "full_table": test_full_table();
+      "tagger": test_tagger();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "ring": test_ring();
+      "statuses": test_statuses();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained();
+    finish_run();
+  end
+
+endmodule
