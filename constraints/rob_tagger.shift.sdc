@@ -1,0 +1,75 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+
+# MODE
+# Shift mode holds scan enable high, so every scan cell takes its scan input and every clock gate stays open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The register file has a typical timing view only, so it takes twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# DESIGN RULES
+set_max_transition 120 [current_design]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# TAG REQUESTS IN
+set request_inputs [get_ports {tag_req_valid* tag_req_key*}]
+set_input_delay {*}$core -max 440 $request_inputs
+set_input_delay {*}$core -min 0 $request_inputs
+
+# TAG RESPONSES OUT
+set response_outputs [get_ports {tag_rsp_valid* tag_rsp_bucket* tag_rsp_tag*}]
+set_output_delay {*}$core -max 566 $response_outputs
+set_output_delay {*}$core -min 0 $response_outputs
+
+# CORE RESET IN
+set_input_delay {*}$core -max 550 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# RING
+# Neighbouring ring nodes share the cycle, less 200 ps for the wire that the top runs between them.
+set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max 5100 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 5100 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# SCAN
+# Scan ports pass straight through the top to its own scan ports, which get half of their clock period
+# outside the block. The top keeps 100 ps of it for its wires. Chain 3 is the ring_clk chain.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}$core -max 5100 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 5100 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 5100 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$ring -max 5100 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
+
+# CLOCK CROSSINGS
+# The ring node's handshake crosses between clk and ring_clk through two-flop synchronizers, and its held words
+# stay still while the synchronized control is in flight. Bound those paths to one core period and leave hold untimed.
+set_max_delay 851 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 851 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

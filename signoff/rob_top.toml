@@ -1,0 +1,170 @@
+include = "signoff/rob_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/top/synth/netlist.v"
+def = "build/top/pnr/final.def"
+gds = "build/top/pnr/final.gds"
+
+# PORT BUDGETS
+# The locked budgets cover functional mode. Shift mode keeps the same port timing, scan ports get half
+# of their clock period outside the block, and every port has the same driver and load.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "fp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.426]
+
+[[timing.port]]
+name = "enq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.551]
+
+[[timing.port]]
+name = "tag_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.466]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in[19]"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[19]"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in[29]"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[29]"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in[39]"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[39]"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in[49]"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[49]"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in[59]"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[59]"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in[63]"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[63]"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "rob_bank"
+lef = "build/bank/pnr/rob_bank.lef"
+gds = "build/bank/pnr/final.gds"
+lib = { slow = "build/bank/pnr/rob_bank.ss.lib", typical = "build/bank/pnr/rob_bank.tt.lib", fast = "build/bank/pnr/rob_bank.ff.lib" }
+
+[[macro]]
+name = "rob_tagger"
+lef = "build/tagger/pnr/rob_tagger.lef"
+gds = "build/tagger/pnr/final.gds"
+lib = { slow = "build/tagger/pnr/rob_tagger.ss.lib", typical = "build/tagger/pnr/rob_tagger.tt.lib", fast = "build/tagger/pnr/rob_tagger.ff.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan cells and stitched into chains after placement, and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset from outside, taken into clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous ring reset from outside, taken into ring_clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the synchronizer flops are links of their scan chains, and the tester holds both resets inactive"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_node.request_write*", "u_registers.u_node.request_address*"]
+reason = "ring request words, held from the request until the acknowledge returns, loaded into clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_node.core_ok*", "u_registers.u_node.core_error*", "u_registers.u_node.core_data*"]
+reason = "core answer words, held from the acknowledge until the request falls, loaded into ring_clk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_node.request$*", "u_registers.u_node.acknowledge$*", "u_registers.u_node.core_ready$*"]
+reason = "four-phase request and acknowledge of the ring node, and its core-ready flag, each through a two-flop synchronizer"
