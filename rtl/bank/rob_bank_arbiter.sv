@@ -5,13 +5,15 @@ module rob_bank_arbiter #(
   input  logic                clk,
   input  logic                reset_n,
   input  logic [REQUESTS-1:0] request,
-  output logic [REQUESTS-1:0] grant
+  input  logic [REQUESTS-1:0] request_fallback,   // stands in for request while fallback is set
+  input  logic                fallback,
+  output logic [REQUESTS-1:0] grant,
+  output logic [REQUESTS-1:0] grant_main          // pick among request, before the fallback select
 );
 
   logic [REQUESTS-1:0] mask_q;        // requests above the last grant
-  logic [REQUESTS-1:0] masked;
-  logic [REQUESTS-1:0] grant_masked;
-  logic [REQUESTS-1:0] grant_all;
+  logic [REQUESTS-1:0] grant_fallback;
+  logic                any_request;
   logic [REQUESTS-1:0] granted_or_above;
 
   // Bit i is the OR of bits 0 to i, built in log depth.
@@ -28,12 +30,23 @@ module rob_bank_arbiter #(
     return value & ~(prefix_or(value) << 1);
   endfunction
 
-  // PICK
   // Both priority chains run in parallel, the mask only steers the result.
-  assign masked = request & mask_q;
-  assign grant_masked = lowest(masked);
-  assign grant_all = lowest(request);
-  assign grant = (|masked) ? grant_masked : grant_all;
+  function automatic logic [REQUESTS-1:0] pick(input logic [REQUESTS-1:0] value, input logic [REQUESTS-1:0] mask);
+    logic [REQUESTS-1:0] masked;
+    masked = value & mask;
+    if (|masked) begin
+      return lowest(masked);
+    end
+    return lowest(value);
+  endfunction
+
+  // PICK
+  // Both request sets are picked from registers, and the late fallback select
+  // only chooses between the two grants.
+  assign grant_main = pick(request, mask_q);
+  assign grant_fallback = pick(request_fallback, mask_q);
+  assign grant = fallback ? grant_fallback : grant_main;
+  assign any_request = fallback ? |request_fallback : |request;
 
   // POINTER
   assign granted_or_above = prefix_or(grant);
@@ -41,7 +54,7 @@ module rob_bank_arbiter #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       mask_q <= '0;
-    end else if (|request) begin
+    end else if (any_request) begin
       mask_q <= granted_or_above << 1;
     end
   end

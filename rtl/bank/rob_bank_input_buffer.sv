@@ -1,7 +1,8 @@
 // Input FIFO of the bank with bypass and a credit pulse per entry taken.
 module rob_bank_input_buffer #(
   parameter int WIDTH = 86,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int KEY_BITS = 22                 // low bits of an entry that the bank decodes first
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -9,7 +10,8 @@ module rob_bank_input_buffer #(
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data,
+  output logic [WIDTH-KEY_BITS-1:0] head_data, // head entry above the key
+  output logic [KEY_BITS-1:0] head_key,       // head entry's low bits, from a register
   input  logic             take,
   output logic             credit
 );
@@ -57,7 +59,36 @@ module rob_bank_input_buffer #(
 
   // HEAD AND BYPASS
   assign head_valid = !empty || in_valid;
-  assign head_data = empty ? in_data : entry_q[read_pointer_q];
+  assign head_data = empty ? in_data[WIDTH-1:KEY_BITS] : entry_q[read_pointer_q][WIDTH-1:KEY_BITS];
+
+  // HEAD KEY
+  // The head entry's low bits are also kept in a register, so that the bank's
+  // decode does not wait for the read pointer's mux. After a pop the key comes
+  // from the entry behind the head, or from the input when that entry is
+  // written at the same edge.
+  logic [KEY_BITS-1:0]     head_key_q;
+  logic [POINTER_BITS-1:0] second_pointer;
+  logic [KEY_BITS-1:0]     second_key;
+
+  assign second_pointer = read_pointer_q + 1'b1;
+
+  always_comb begin
+    if (in_valid && write_pointer_q == second_pointer) begin
+      second_key = in_data[KEY_BITS-1:0];
+    end else begin
+      second_key = entry_q[second_pointer][KEY_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_key_q <= second_key;
+    end else if (empty) begin
+      head_key_q <= in_data[KEY_BITS-1:0];
+    end
+  end
+
+  assign head_key = empty ? in_data[KEY_BITS-1:0] : head_key_q;
 
   // POINTERS
   assign push = in_valid && !(empty && take);

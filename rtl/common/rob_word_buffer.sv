@@ -1,6 +1,7 @@
 // Coalescing write buffer and word valid flags in front of one 128 x 64 macro.
 module rob_word_buffer #(
-  parameter int ENTRIES = 3
+  parameter int ENTRIES = 3,
+  parameter bit WRITE_STAGE = 1'b0                // register the field writes for one edge
 ) (
   input  logic        clk,
   input  logic        reset_n,                // synchronous
@@ -38,6 +39,57 @@ module rob_word_buffer #(
   logic [11:0]             entry_value [ENTRIES][4];
   logic [127:0]            word_valid;
   logic [POINTER_BITS-1:0] issue_pointer;
+
+  // WRITE STAGE
+  // With the stage, a write given in one cycle enters the entries one edge
+  // later. Until then the merge takes it from the stage, so a reader sees the
+  // same values as without the stage. The stage keeps a late write_valid off
+  // the coalescing logic.
+  logic        stage_valid [2];
+  logic [6:0]  stage_word  [2];
+  logic [1:0]  stage_field [2];
+  logic [11:0] stage_value [2];
+  logic        enter_valid [2];                   // writes that enter the entries at the coming edge
+  logic [6:0]  enter_word  [2];
+  logic [1:0]  enter_field [2];
+  logic [11:0] enter_value [2];
+
+  if (WRITE_STAGE) begin : g_stage
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 2; i++) begin
+        if (!reset_n) begin
+          stage_valid[i] <= 1'b0;
+        end else begin
+          stage_valid[i] <= write_valid[i];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 2; i++) begin
+        stage_word[i] <= write_word[i];
+        stage_field[i] <= write_field[i];
+        stage_value[i] <= write_value[i];
+      end
+    end
+
+    assign enter_valid = stage_valid;
+    assign enter_word = stage_word;
+    assign enter_field = stage_field;
+    assign enter_value = stage_value;
+  end else begin : g_direct
+    for (genvar i = 0; i < 2; i++) begin : g_input
+      assign stage_valid[i] = 1'b0;
+      assign stage_word[i] = '0;
+      assign stage_field[i] = '0;
+      assign stage_value[i] = '0;
+    end
+
+    assign enter_valid = write_valid;
+    assign enter_word = write_word;
+    assign enter_field = write_field;
+    assign enter_value = write_value;
+  end
 
   // ISSUE
   // An entry whose word the macro reads at this edge waits, because the macro
@@ -105,13 +157,13 @@ module rob_word_buffer #(
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        write_hit[i][e] = write_valid[i] && entry_valid[e] && entry_word[e] == write_word[i];
+        write_hit[i][e] = enter_valid[i] && entry_valid[e] && entry_word[e] == enter_word[i];
       end
       write_hit_any[i] = |write_hit[i];
     end
-    same_new_word = write_valid[0] && write_valid[1] && write_word[0] == write_word[1] && !write_hit_any[0];
-    allocate[0] = write_valid[0] && !write_hit_any[0];
-    allocate[1] = write_valid[1] && !write_hit_any[1] && !same_new_word;
+    same_new_word = enter_valid[0] && enter_valid[1] && enter_word[0] == enter_word[1] && !write_hit_any[0];
+    allocate[0] = enter_valid[0] && !write_hit_any[0];
+    allocate[1] = enter_valid[1] && !write_hit_any[1] && !same_new_word;
   end
 
   always_comb begin
@@ -177,8 +229,8 @@ module rob_word_buffer #(
 
       for (int i = 0; i < 2; i++) begin
         if (allocate_select[i][e]) begin
-          next_word[e] = write_word[i];
-          if (word_valid[write_word[i]]) begin
+          next_word[e] = enter_word[i];
+          if (word_valid[enter_word[i]]) begin
             next_mask[e] = 4'b0000;
           end else begin
             next_mask[e] = 4'b1111;
@@ -192,8 +244,8 @@ module rob_word_buffer #(
       for (int i = 1; i >= 0; i--) begin
         if (target[i][e]) begin
           next_valid[e] = 1'b1;
-          next_mask[e][write_field[i]] = 1'b1;
-          next_value[e][write_field[i]] = write_value[i];
+          next_mask[e][enter_field[i]] = 1'b1;
+          next_value[e][enter_field[i]] = enter_value[i];
         end
       end
     end
@@ -223,8 +275,8 @@ module rob_word_buffer #(
       word_valid <= '0;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if (write_valid[i]) begin
-          word_valid[write_word[i]] <= 1'b1;
+        if (enter_valid[i]) begin
+          word_valid[enter_word[i]] <= 1'b1;
         end
       end
     end
@@ -233,9 +285,31 @@ module rob_word_buffer #(
   // FULL
   // With a free entry, or the entry issued at this edge, two writes fit. When
   // every entry is pending at least two can issue, so one write still fits.
-  assign full = &entry_valid;
+  // With the stage, a write given now enters an edge later, after the staged
+  // writes. The entries then in use are at most those pending now plus the
+  // staged ones, less the one that two or more pending entries always issue.
+  if (WRITE_STAGE) begin : g_full_staged
+    logic [POINTER_BITS:0]   pending_count;
+    logic [POINTER_BITS+1:0] bound;
+
+    always_comb begin
+      pending_count = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        pending_count = pending_count + (POINTER_BITS + 1)'(entry_valid[e]);
+      end
+      bound = (POINTER_BITS + 2)'(pending_count) + (POINTER_BITS + 2)'(stage_valid[0]) + (POINTER_BITS + 2)'(stage_valid[1]);
+      if (pending_count >= (POINTER_BITS + 1)'(2)) begin
+        bound = bound - 1'b1;
+      end
+    end
+
+    assign full = (bound >= (POINTER_BITS + 2)'(ENTRIES));
+  end else begin : g_full_direct
+    assign full = &entry_valid;
+  end
 
   // MERGE
+  // A staged write is newer than any entry, and input 0 wins a field.
   always_comb begin
     merge_hit = '0;
     merge_value = '0;
@@ -245,6 +319,12 @@ module rob_word_buffer #(
         for (int f = 0; f < 4; f++) begin
           merge_value[f*12 +: 12] = entry_value[e][f];
         end
+      end
+    end
+    for (int i = 1; i >= 0; i--) begin
+      if (stage_valid[i] && stage_word[i] == merge_word) begin
+        merge_hit[stage_field[i]] = 1'b1;
+        merge_value[12*stage_field[i] +: 12] = stage_value[i];
       end
     end
   end
