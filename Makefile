@@ -46,5 +46,34 @@ early: $(addprefix early-rob_,$(LEVELS))
 $(addprefix early-rob_,$(LEVELS)): early-rob_%: build/%/synth/netlist.v
 	$(SIGNOFF) run signoff/rob_$*.toml --early $(call early_input,$*) -j $(SIGNOFF_CORES)
 
+# FUNCTION
+# Bench, coverage and mutants at every level, each partition judged where it stands in the top.
+signoff-function: $(addprefix signoff-function-rob_,$(LEVELS))
+
+.PHONY: signoff-function $(addprefix signoff-function-rob_,$(LEVELS))
+$(addprefix signoff-function-rob_,$(LEVELS)): signoff-function-rob_%:
+	$(SIGNOFF) run signoff/rob_$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff_function/rob_$*
+
 # CONTINUOUS INTEGRATION
-ci: lock-check signoff-bench synth equiv early place
+# Each step runs on its own, so that one failure does not hide the others. The partitions' flows run
+# side by side before the top's.
+CI_STEPS = lock-check signoff-function synth layout-partitions layout-top check-floorplan checks \
+  checks-refuses check-floorplan-refuses early equiv
+
+.PHONY: ci ci-steps layout-partitions check-floorplan
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci:
+	@failed=0; passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory -j 3 $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+layout-partitions: $(addprefix layout-,$(PNR_PARTITIONS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
