@@ -7,7 +7,7 @@ include tools/tools.mk
 SIGNOFF = signoff
 SIGNOFF_CORES = 4
 
-.PHONY: all synth place equiv signoff-bench model lock-check early ci
+.PHONY: all synth place equiv signoff-bench lock-check early ci
 all: synth
 
 # SYNTHESIS
@@ -27,9 +27,6 @@ signoff-bench: $(addprefix signoff-bench-rob_,$(LEVELS))
 .PHONY: $(addprefix signoff-bench-rob_,$(LEVELS))
 $(addprefix signoff-bench-rob_,$(LEVELS)): signoff-bench-rob_%:
 	$(SIGNOFF) run signoff/rob_$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff_bench/rob_$*
-
-# PROTOCOL MODELS
-model: model-check
 
 # LOCKED LIMITS
 lock-check:
