@@ -54,17 +54,17 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # SCAN
 # Scan ports pass straight through the top to its own scan ports, which get half of their clock period
-# outside the block. The top keeps 100 ps of it for its wires. Chain 3 is the ring_clk chain.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+# outside the block. The top keeps 100 ps of it for its wires. Chain 5 is the ring_clk chain.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$core -max 5100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 5100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$ring -max 5100 [get_ports {scan_in[3]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
-set_output_delay {*}$ring -max 5100 [get_ports {scan_out[3]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
+set_input_delay {*}$ring -max 5100 [get_ports {scan_in[5]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[5]}]
+set_output_delay {*}$ring -max 5100 [get_ports {scan_out[5]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[5]}]
 
 # CLOCK CROSSINGS
 # The ring node's handshake crosses between clk and ring_clk through two-flop synchronizers, and its held words

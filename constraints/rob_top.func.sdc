@@ -59,14 +59,14 @@ set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # SCAN
-# Scan ports get half of their clock period outside the block. Chains 19, 29, 39, 49, 59 and 63 are the ring_clk
+# Scan ports get half of their clock period outside the block. Chains 19, 29, 39, 49, 59 and 65 are the ring_clk
 # chains of the top, the banks and the tagger.
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-for {set chain 0} {$chain < 64} {incr chain} {
-    if {$chain in {19 29 39 49 59 63}} {
+for {set chain 0} {$chain < 66} {incr chain} {
+    if {$chain in {19 29 39 49 59 65}} {
         lappend ring_scan_in scan_in\[$chain\]
         lappend ring_scan_out scan_out\[$chain\]
     } else {

@@ -38,11 +38,11 @@ name = "ring_out_*"
 output_ns = [0.0, 5.1]
 
 [[timing.port]]
-name = "scan_in[3]"
+name = "scan_in[5]"
 input_ns = [0.0, 5.1]
 
 [[timing.port]]
-name = "scan_out[3]"
+name = "scan_out[5]"
 output_ns = [0.0, 5.1]
 
 [[timing.port]]

@@ -83,11 +83,11 @@ name = "scan_out[59]"
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = "scan_in[63]"
+name = "scan_in[65]"
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = "scan_out[63]"
+name = "scan_out[65]"
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
