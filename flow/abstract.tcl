@@ -6,8 +6,8 @@ source $flow/libraries.tcl
 source $flow/common.tcl
 source $flow/$level/setup.tcl
 
-read_db $out/2_place.odb
-read_settings $out/2_place.settings
+read_db $out/6_final.odb
+read_settings $out/6_final.settings
 
 # LEF ABSTRACT
 # M1 to M5 are closed over the whole block but for the pin ends at its edges.
@@ -44,6 +44,9 @@ proc write_abstract {path} {
   set reach {}
   foreach bterm [lsort -command compare_names [$block getBTerms]] {
     set use [$bterm getSigType]
+    if {$use eq "SIGNAL" && [[$bterm getNet] getSigType] eq "CLOCK"} {
+      set use CLOCK
+    }
     puts $out "  PIN [$bterm getName]"
     puts $out "    DIRECTION [$bterm getIoType] ;"
     puts $out "    USE $use ;"
@@ -114,22 +117,3 @@ proc write_abstract {path} {
 }
 
 write_abstract $out/$design.lef
-
-# TIMING VIEW
-# The view is written without the port driving cells, which the model would
-# otherwise count into every arc, and with one corner loaded.
-
-set sdc_in [open $::env(SDC)]
-set sdc_out [open $out/$design.abstract.sdc w]
-while {[gets $sdc_in line] >= 0} {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $sdc_out $line
-  }
-}
-close $sdc_in
-close $sdc_out
-
-read_sdc $out/$design.abstract.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name ${design}_ss $out/$design.lib

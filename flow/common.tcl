@@ -190,3 +190,216 @@ proc read_settings {path} {
   }
   close $in
 }
+
+# LIMITS AND HOLD
+
+# Slew, load and fanout repair with a margin on the slew limit. scan_en is
+# under case analysis, which repairs leave unbuffered, so the case is lifted
+# while they run.
+proc repair_limits {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Shift paths get hold repair too, so scan_en is free while it runs. The
+# delay cells, barred from every other repair, take the macros' 50 ps of hold
+# in a few cells an input.
+proc repair_hold {margin} {
+  unset_dont_use $::delay_cells
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $::delay_cells
+}
+
+# MACRO CLOCK PINS
+
+# Takes the clock pins of every macro of a master off their nets, so the
+# tree builder makes no tree of its own for them. Returns {iterm net} pairs.
+proc detach_macro_clocks {master_name} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      lappend detached [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# Port that a clock pin is reached from through buffers and inverters alone,
+# or "" behind a clock gate or any other cell.
+proc ungated_clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return ""
+}
+
+# Drivers of the leaf nets of a clock's tree that no clock gate stands in
+# front of, as {inst x y}.
+proc ungated_leaf_drivers {clock_port} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$inst findITerm QN] eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [dict exists $found $net]} {
+      continue
+    }
+    if {[ungated_clock_source $clock_pin] ne $clock_port} {
+      continue
+    }
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        dict set found $net [list $driver [[$driver getBBox] xCenter] [[$driver getBBox] yCenter]]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Instance that drives a net, or "" for a port or an undriven net.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Hangs the detached macro clock pins on the register tree. Each macro gets a
+# copy of the buffer one level above its nearest leaf, fed from that buffer's
+# own input. A macro clock pin loads as much as fifty flops, which a shared
+# leaf could not take, and a clock about one buffer ahead of the registers
+# around it eases the 50 ps of hold on the macro inputs.
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set by_inst {}
+  foreach pair $detached {
+    lassign $pair iterm net
+    dict lappend by_inst [$iterm getInst] $pair
+  }
+  set leaves {}
+  set copies 0
+  dict for {inst pairs} $by_inst {
+    set clock_port [[lindex $pairs 0 1] getName]
+    if {![dict exists $leaves $clock_port]} {
+      dict set leaves $clock_port [ungated_leaf_drivers $clock_port]
+    }
+    set x 0
+    set y 0
+    foreach pair $pairs {
+      set box [[lindex $pair 0] getBBox]
+      incr x [$box xCenter]
+      incr y [$box yCenter]
+    }
+    set x [expr {$x / [llength $pairs]}]
+    set y [expr {$y / [llength $pairs]}]
+    set best ""
+    set best_distance 1e18
+    foreach leaf [dict get $leaves $clock_port] {
+      lassign $leaf driver leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no ungated leaf of $clock_port for [$inst getName]"
+    }
+    set source [net_driver [[$best findITerm A] getNet]]
+    if {$source eq "" || ![regexp {^(BUF|INV|CKINV)} [[$source getMaster] getName]]} {
+      set source $best
+    }
+
+    set name "macro_clock_[incr copies]"
+    set copy [odb::dbInst_create $block [$source getMaster] $name]
+    [$copy findITerm A] connect [[$source findITerm A] getNet]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    foreach pair $pairs {
+      [lindex $pair 0] connect $net
+    }
+    # Next to the pins, outside the halo; legalization finds the site.
+    set offset [dbu [expr {$::macro_halo + 1.0}]]
+    if {[macro_pin_side $inst] eq "west"} {
+      set place_x [expr {[[$inst getBBox] xMin] - $offset}]
+    } else {
+      set place_x [expr {[[$inst getBBox] xMax] + $offset}]
+    }
+    $copy setLocation $place_x $y
+    $copy setPlacementStatus PLACED
+    puts "clock: [$inst getName] on $name, a copy of [$source getName] ([[$source getMaster] getName])"
+  }
+  global_connect
+  return $copies
+}
+
+# CONGESTION
+
+# Pads the cells under and around congested gcell edges for one legalization,
+# so that they spread into the free sites next to them, and then takes the
+# padding away again.
+proc spread_congested_cells {edges reach sites} {
+  set block [ord::get_db_block]
+  set crowded {}
+  foreach edge $edges {
+    lassign $edge tracks x0 y0 x1 y1
+    set box [list [dbu [expr {$x0 - $reach}]] [dbu [expr {$y0 - $reach}]] \
+      [dbu [expr {$x1 + $reach}]] [dbu [expr {$y1 + $reach}]]]
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] > [lindex $box 0] && [$bbox xMin] < [lindex $box 2] &&
+          [$bbox yMax] > [lindex $box 1] && [$bbox yMin] < [lindex $box 3]} {
+        dict set crowded [$inst getName] 1
+      }
+    }
+  }
+  set names [dict keys $crowded]
+  if {[llength $names] == 0} {
+    return 0
+  }
+  set insts [get_cells $names]
+  set_placement_padding -instances $insts -left $sites -right $sites
+  detailed_placement
+  set_placement_padding -instances $insts -left 0 -right 0
+  detailed_placement
+  return [llength $names]
+}

@@ -73,14 +73,15 @@ proc add_m6_supply_wires {triples triples_per_set} {
           set pin [odb::dbBPin_create $bterm]
           odb::dbBox_create $pin $layer [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}]
           $pin setPlacementStatus FIRM
+          # One cut a crossing, west on the first free track and east on
+          # the second: cuts on neighbouring tracks break the V5 spacing.
+          set shift [expr {$free == 1 ? -$cut_offset : $cut_offset}]
           foreach strap $straps {
             lassign $strap x0 x1 y0 y1
             if {$y < $y0 || $y > $y1} {
               continue
             }
-            set x [expr {($x0 + $x1) / 2}]
-            odb::dbSBox_create $swire $via [expr {$x - $cut_offset}] $y STRIPE
-            odb::dbSBox_create $swire $via [expr {$x + $cut_offset}] $y STRIPE
+            odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2 + $shift}] $y STRIPE
           }
           incr wires
         }
@@ -113,4 +114,68 @@ proc partition_grid {} {
 
   pdngen
   add_m6_supply_wires 2 28
+}
+
+# PARTITION SUPPLY CUTS
+
+# VIA67 cuts from the M6 supply pins of each partition to the M7 straps of
+# their net above. The two pins of a triple lie one track apart, closer than
+# the V6 spacing allows for cuts side by side, so the cuts of the upper pin
+# stand half a cut pitch east of those of the lower one.
+proc connect_partition_supplies {insts} {
+  set block [ord::get_db_block]
+  set via [[ord::get_db_tech] findVia VIA67]
+  set pitch [dbu 0.156]
+  set margin [dbu 0.06]
+  set cuts 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set straps {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+    foreach inst $insts {
+      if {[$inst getOrient] ne "R0"} {
+        error "[$inst getName] is not placed R0"
+      }
+      lassign [$inst getLocation] origin_x origin_y
+      set pins {}
+      foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] eq "M6"} {
+            lappend pins [list [expr {$origin_x + [$box xMin]}] [expr {$origin_x + [$box xMax]}] \
+              [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]]
+          }
+        }
+      }
+      set pins [lsort -integer -index 2 $pins]
+      set previous_y ""
+      set shift 0
+      foreach pin $pins {
+        lassign $pin x0 x1 y
+        if {$previous_y ne "" && $y - $previous_y < [dbu 0.1]} {
+          set shift [expr {$shift ? 0 : $pitch / 2}]
+        } else {
+          set shift 0
+        }
+        set previous_y $y
+        foreach strap $straps {
+          lassign $strap strap_x0 strap_x1 strap_y0 strap_y1
+          if {$y < $strap_y0 || $y > $strap_y1} {
+            continue
+          }
+          set low [expr {max($x0, $strap_x0) + $margin}]
+          set high [expr {min($x1, $strap_x1) - $margin}]
+          for {set x [expr {$low + $shift}]} {$x <= $high} {incr x $pitch} {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+            incr cuts
+          }
+        }
+      }
+    }
+  }
+  puts "grid: $cuts cuts from partition supply pins to M7"
 }

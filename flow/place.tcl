@@ -14,11 +14,11 @@ read_settings $out/1_floorplan.settings
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+dict for {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
-# Flops stay on the scan twins, and the kit's clock gates and level-triggered
-# cells are kept out of repairs.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL* *ASRHQN*}
+set_dont_use $barred_cells
 
 # FIRST PLACEMENT, SCAN STITCH
 
@@ -30,25 +30,43 @@ stitch_scan_chains $scan_chains $sync_first_stage $max_chain_length
 
 # Regions shape the first placement only. Kept, they also shut out the
 # buffers that timing-driven placement adds on their nets, which then land
-# across a partition.
-foreach region [[ord::get_db_block] getRegions] {
-  odb::dbRegion_destroy $region
+# across a partition. Fences of a few registers hold through the timing-driven
+# placement and go before legalization.
+if {![info exists ::record(fences)]} {
+  set ::record(fences) {}
 }
+foreach region [[ord::get_db_block] getRegions] {
+  if {[$region getName] ni $::record(fences)} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, scan_en included.
+
+unset_case_analysis [get_ports scan_en]
+buffer_ports
+set_case_analysis 0 [get_ports scan_en]
 
 # TIMING-DRIVEN PLACEMENT
 
-set pin_side_blockages [reserve_pin_side $macro_master $pin_side_reserve $pin_side_density]
-global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
-foreach blockage $pin_side_blockages {
+set sparse_blockages [reserve_pin_side $macro_master $pin_side_reserve $pin_side_density]
+if {[info exists ::record(sparse_strips)]} {
+  foreach strip $::record(sparse_strips) {
+    lappend sparse_blockages [create_blockage -region $strip -max_density $strip_density]
+  }
+}
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place \
+  -routability_target_rc_metric $routability_target
+foreach blockage $sparse_blockages {
   odb::dbBlockage_destroy $blockage
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
 }
 estimate_parasitics -placement
 
-# The functional constraints hold scan_en at 0, and repairs leave a net under
-# case analysis unbuffered, so the case is lifted while scan_en gets its tree.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_limits $slew_margin
 detailed_placement
 check_placement -verbose
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed or routed DEF and the flow's settings to the floorplan, wiring and scan targets."""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -12,6 +13,8 @@ UTILIZATION = {"bank": 0.58, "tagger": 0.64}
 OUTLINE_TOLERANCE = 0.005          # floorplan: netlist cells and macros over the core
 PLACED_BELOW = 0.01                # placed: every cell, taps and repairs included
 PLACED_ABOVE = 0.06
+ROUTED_ABOVE = 0.10                # routed: the tree, hold and timing repairs on top
+MACRO_EDGE = 1.0                   # a macro on an edge of the core, pins kept off the M5 tracks
 MAX_CHANNEL = 12.0
 MIN_EDGE_STRIP = 4.0
 MAX_CHAIN = 1000
@@ -19,6 +22,8 @@ TOP_LAYER = {"bank": "M6", "tagger": "M6", "top": "M7"}
 M6_PITCH = 0.064
 M6_SPACING = 0.032
 M6_RESERVED_EVERY = 3
+LAYER_WIDTH = {"M1": 0.018, "M2": 0.018, "M3": 0.018, "M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032,
+               "M8": 0.04, "M9": 0.04}
 
 PIN_SIDES = {
     "bank": [("fp_", "west"), ("enq_", "east"), ("clk", "south"), ("ring_", "south"),
@@ -81,9 +86,32 @@ def read_settings(path):
     return settings
 
 
+def read_lef_vias(paths):
+    """Metal boxes of each fixed via, by layer, in microns around its origin."""
+    vias = {}
+    for path in paths:
+        via = None
+        layer = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "VIA" and len(words) > 1:
+                    via = words[1]
+                    vias[via] = {}
+                elif via and words[0] == "LAYER":
+                    layer = words[1]
+                elif via and words[0] == "RECT" and layer:
+                    vias[via].setdefault(layer, []).append(tuple(float(v) for v in words[1:5]))
+                elif via and words[0] == "END" and len(words) > 1 and words[1] == via:
+                    via = None
+    return vias
+
+
 def read_def(path):
     design = {"components": {}, "pins": {}, "rows": [], "tracks": [], "nets": {},
-              "special": [], "units": 1000, "die": None}
+              "shapes": [], "vias": {}, "units": 1000, "die": None}
     section = None
     statement = ""
     with open(path) as handle:
@@ -103,7 +131,7 @@ def read_def(path):
                 elif text.startswith("TRACKS"):
                     words = text.split()
                     design["tracks"].append((words[1], int(words[2]), int(words[4]), int(words[6]), words[8]))
-                for name in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+                for name in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
                     if text.startswith(name + " "):
                         section = name
                 continue
@@ -130,16 +158,97 @@ def parse_statement(design, section, text):
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
         if layer and place:
             design["pins"][name] = (layer.group(1), int(place.group(1)), int(place.group(2)))
+    elif section == "VIAS":
+        parse_via(design, text)
     elif section == "NETS":
         name = text.split()[1].replace("\\", "")
         body = text.split("+", 1)[0]
         design["nets"][name] = [(c.replace("\\", ""), p) for c, p in re.findall(r"\( (\S+) (\S+) \)", body)]
-        for layer, points in re.findall(r"(?:ROUTED|NEW) (M\d+) ((?:\( [-\d* ]+ \) ?)+)", text):
-            design["special"].append((name, layer, None, points, False))
+        parse_routing(design, name, text, False)
     elif section == "SPECIALNETS":
-        name = text.split()[1]
-        for layer, width, points in re.findall(r"(?:ROUTED|NEW) (M\d+) (\d+) [^()]*?((?:\( [-\d* ]+ \) ?)+)", text):
-            design["special"].append((name, layer, int(width), points, True))
+        parse_routing(design, text.split()[1], text, True)
+
+
+def parse_via(design, text):
+    """Metal boxes of a via of the DEF, in database units around its origin."""
+    name = text.split()[1]
+    boxes = {}
+    for layer, values in re.findall(r"\+ RECT (\S+) ((?:\( -?\d+ -?\d+ \) ?){2})", text):
+        numbers = [int(v) for v in re.findall(r"-?\d+", values)]
+        boxes.setdefault(layer, []).append(tuple(numbers))
+    rule = re.search(r"\+ CUTSIZE (\d+) (\d+).*?\+ LAYERS (\S+) \S+ (\S+).*?\+ CUTSPACING (\d+) (\d+)"
+                     r".*?\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", text)
+    if rule:
+        cut_x, cut_y, bottom, top, space_x, space_y = (rule.group(i) for i in range(1, 7))
+        enclosure = [int(rule.group(i)) for i in range(7, 11)]
+        rows, columns = 1, 1
+        rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", text)
+        if rowcol:
+            rows, columns = int(rowcol.group(1)), int(rowcol.group(2))
+        width = columns * int(cut_x) + (columns - 1) * int(space_x)
+        height = rows * int(cut_y) + (rows - 1) * int(space_y)
+        for layer, (ex, ey) in ((bottom, enclosure[0:2]), (top, enclosure[2:4])):
+            half_x, half_y = width // 2 + ex, height // 2 + ey
+            boxes.setdefault(layer, []).append((-half_x, -half_y, half_x, half_y))
+    design["vias"][name] = boxes
+
+
+def parse_routing(design, net, text, special):
+    """Wires, vias and patches of one net, as boxes by layer in database units."""
+    shapes = design["shapes"]
+    for chunk in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\b", text)[1:]:
+        tokens = chunk.replace("(", " ( ").replace(")", " ) ").replace(";", " ").split()
+        if not tokens:
+            continue
+        layer = tokens[0]
+        index = 1
+        width = None
+        if special and index < len(tokens) and tokens[index].isdigit():
+            width = int(tokens[index])
+            index += 1
+        points = []
+        via = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                x = int(values[0]) if values[0] != "*" else points[-1][0]
+                y = int(values[1]) if values[1] != "*" else points[-1][1]
+                extension = int(values[2]) if len(values) > 2 else None
+                points.append((x, y, extension))
+                index = end + 1
+            elif token == "RECT":
+                end = tokens.index(")", index + 2)
+                dx0, dy0, dx1, dy1 = (int(v) for v in tokens[index + 2:end] if v not in "()")
+                x, y = points[-1][0], points[-1][1]
+                shapes.append((net, layer, (x + dx0, y + dy0, x + dx1, y + dy1), special))
+                index = end + 1
+            elif token == "+":
+                index += 3 if index + 1 < len(tokens) and tokens[index + 1] in ("SHAPE", "MASK", "STYLE") else 2
+            elif token in ("DO", "BY", "STEP", "TAPER", "VIRTUAL") or re.fullmatch(r"-?\d+", token):
+                index += 1
+            elif token == "TAPERRULE":
+                index += 2
+            else:
+                via = token
+                index += 1
+        half = (width if width is not None else round(LAYER_WIDTH.get(layer, 0) * design["units"])) // 2
+        for (x0, y0, e0), (x1, y1, e1) in zip(points, points[1:]):
+            ext0 = half if e0 is None else e0
+            ext1 = half if e1 is None else e1
+            if y0 == y1:
+                left, right = sorted(((x0, ext0), (x1, ext1)))
+                box = (left[0] - (left[1] if not special else 0), y0 - half,
+                       right[0] + (right[1] if not special else 0), y0 + half)
+            else:
+                low, high = sorted(((y0, ext0), (y1, ext1)))
+                box = (x0 - half, low[0] - (low[1] if not special else 0),
+                       x0 + half, high[0] + (high[1] if not special else 0))
+            shapes.append((net, layer, box, special))
+        if via and points:
+            x, y = points[-1][0], points[-1][1]
+            shapes.append((net, "via:" + via, (x, y), special))
 
 
 # CHECKS
@@ -166,7 +275,7 @@ def core_box(design):
     return min(xs), min(ys), max(rights), max(tops)
 
 
-def check_utilization(report, design, settings, sizes, level):
+def check_utilization(report, design, settings, sizes, level, routed):
     if level not in UTILIZATION:
         return
     target = UTILIZATION[level]
@@ -183,9 +292,10 @@ def check_utilization(report, design, settings, sizes, level):
         width, height = sizes[master]
         area += width * height
     placed = area / core
-    report.check(target - PLACED_BELOW <= placed <= target + PLACED_ABOVE,
-                 f"placed utilization {100 * placed:.1f}% against {100 * target:.0f}% "
-                 f"(-{100 * PLACED_BELOW:.0f} to +{100 * PLACED_ABOVE:.0f} points)")
+    above = ROUTED_ABOVE if routed else PLACED_ABOVE
+    report.check(target - PLACED_BELOW <= placed <= target + above,
+                 f"{'routed' if routed else 'placed'} utilization {100 * placed:.1f}% against {100 * target:.0f}% "
+                 f"(-{100 * PLACED_BELOW:.0f} to +{100 * above:.0f} points)")
 
 
 def macro_boxes(design, sizes, masters):
@@ -240,10 +350,10 @@ def check_macros(report, design, sizes, pin_left, level):
         report.check(len(expected) == 2 and len(slots) == 6,
                      f"bank holds 2 expected-tag and 6 slot macros ({len(expected)}, {len(slots)})")
         for name in expected:
-            report.check(facing(name) == "east" and boxes[name][0] - x0 < 0.5,
+            report.check(facing(name) == "east" and boxes[name][0] - x0 < MACRO_EDGE,
                          f"{name} on the west edge with pins facing east")
         for name in slots:
-            report.check(facing(name) == "west" and x1 - boxes[name][2] < 0.5,
+            report.check(facing(name) == "west" and x1 - boxes[name][2] < MACRO_EDGE,
                          f"{name} on the east edge with pins facing west")
     elif level == "tagger":
         lanes = defaultdict(list)
@@ -255,7 +365,7 @@ def check_macros(report, design, sizes, pin_left, level):
         for lane, names in sorted(lanes.items()):
             names.sort(key=lambda n: boxes[n][0])
             faces = [facing(n) for n in names]
-            south = all(boxes[n][1] - y0 < 0.5 for n in names)
+            south = all(boxes[n][1] - y0 < MACRO_EDGE for n in names)
             report.check(faces == ["east", "west"] and south,
                          f"lane {lane} macros on the south edge facing each other ({' '.join(faces)})")
 
@@ -293,12 +403,36 @@ def check_pins(report, design, level):
     report.check(not wrong, f"ports on their sides ({len(wrong)} wrong{': ' + ', '.join(wrong[:5]) if wrong else ''})")
 
 
-def check_layers(report, design, settings, level):
+def metal_boxes(design, lef_vias):
+    """Every routed metal box of the DEF as (net, layer, box in microns, special)."""
+    units = design["units"]
+    for net, layer, box, special in design["shapes"]:
+        if not layer.startswith("via:"):
+            yield net, layer, tuple(v / units for v in box), special
+            continue
+        name = layer[4:]
+        x, y = box[0] / units, box[1] / units
+        if name in design["vias"]:
+            for via_layer, boxes in design["vias"][name].items():
+                for x0, y0, x1, y1 in boxes:
+                    yield net, via_layer, (x + x0 / units, y + y0 / units, x + x1 / units, y + y1 / units), special
+        elif name in lef_vias:
+            for via_layer, boxes in lef_vias[name].items():
+                for x0, y0, x1, y1 in boxes:
+                    yield net, via_layer, (x + x0, y + y0, x + x1, y + y1), special
+        else:
+            yield net, "unknown via " + name, (x, y, x, y), special
+
+
+def check_layers(report, design, settings, level, lef_vias):
     wanted = TOP_LAYER[level]
     report.check(settings.get("max_routing_layer") == wanted,
                  f"routing layers end at {settings.get('max_routing_layer')} ({wanted} wanted)")
     top = int(wanted[1:])
-    above = sorted({layer for _, layer, _, _, _ in design["special"] if int(layer[1:]) > top})
+    layers = {layer for _, layer, _, _ in metal_boxes(design, lef_vias)}
+    unknown = sorted(layer for layer in layers if not re.fullmatch(r"[MV]\d+", layer))
+    report.check(not unknown, f"every via of the wiring known ({', '.join(unknown[:4]) or 'none unknown'})")
+    above = sorted(layer for layer in layers if re.fullmatch(r"M\d+", layer) and int(layer[1:]) > top)
     report.check(not above, f"no wire above {wanted} ({', '.join(above) or 'none'})")
 
 
@@ -308,7 +442,7 @@ def reserved_tracks(design, settings):
     return origin, step
 
 
-def check_reserved_tracks(report, design, settings):
+def check_reserved_tracks(report, design, settings, lef_vias, routed):
     origin, step = reserved_tracks(design, settings)
     report.check(abs(step - M6_RESERVED_EVERY * M6_PITCH) < 1e-6,
                  f"every {M6_RESERVED_EVERY}rd M6 track reserved (step {step} um)")
@@ -326,25 +460,26 @@ def check_reserved_tracks(report, design, settings):
     report.check(tracks > 0 and on_reserved == 0,
                  f"M6 track grid leaves out the reserved tracks ({on_reserved} of {tracks} on them)")
 
-    clearance = M6_PITCH / 4 + M6_SPACING
+    # A reserved track must take a wire of minimum width at minimum spacing
+    # from every M6 shape of the partition, signal or supply.
+    reserved_half = M6_PITCH / 4
     crossing = []
-    for net, layer, width, points, special in design["special"]:
+    wires = 0
+    for net, layer, (x0, y0, x1, y1), special in metal_boxes(design, lef_vias):
         if layer != "M6":
             continue
-        coords = re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", points)
-        if len(coords) < 2:
-            continue
-        ys = [coords[0][1]] + [c[1] if c[1] != "*" else coords[0][1] for c in coords[1:]]
-        if len(set(ys)) != 1:
-            crossing.append(f"{net} vertical M6")
-            continue
-        half = (width if width is not None else 32) / units / 2
-        y = int(ys[0]) / units
-        nearest = origin + round((y - origin) / step) * step
-        if abs(y - nearest) < half + clearance - 1e-6:
-            crossing.append(f"{net} at y {y:.3f}")
-    report.check(not crossing, f"no wire, supply wires included, on or beside a reserved M6 track "
-                 f"({len(crossing)} found{': ' + ', '.join(crossing[:4]) if crossing else ''})")
+        wires += 1
+        first = math.floor((y0 - M6_SPACING - reserved_half - origin) / step)
+        last = math.ceil((y1 + M6_SPACING + reserved_half - origin) / step)
+        for index in range(first, last + 1):
+            track = origin + index * step
+            gap = max(y0 - (track + reserved_half), (track - reserved_half) - y1)
+            if gap < M6_SPACING - 1e-6:
+                crossing.append(f"{net} at y {track:.3f}")
+                break
+    kinds = "signal and supply wires" if routed else "supply wires"
+    report.check(not crossing, f"no M6 shape on or beside a reserved track, {kinds} and their vias "
+                 f"({len(crossing)} of {wires} M6 shapes{': ' + ', '.join(crossing[:4]) if crossing else ''})")
 
 
 def trace_chains(design, level):
@@ -370,8 +505,8 @@ def trace_chains(design, level):
             net = pins_of[source].get("CLK" if master.startswith("ICG") else "A")
         return None
 
-    # Repairs may put buffers or inverter pairs between a flop and the next
-    # scan input, so the trace walks through them.
+    # Repairs may put buffers or inverter pairs, clock inverters among them,
+    # between a flop and the next scan input, so the trace walks through them.
     def reached(net):
         found, ends, seen, todo = [], [], set(), [net]
         while todo:
@@ -384,7 +519,7 @@ def trace_chains(design, level):
                     ends.append(pin)
                 elif pin == "SI":
                     found.append(component)
-                elif pin == "A" and design["components"][component][0].startswith(("BUF", "INV", "HB")):
+                elif pin == "A" and design["components"][component][0].startswith(("BUF", "INV", "CKINV", "HB")):
                     todo.append(pins_of[component].get("Y"))
         return found, ends
 
@@ -424,23 +559,28 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--routed", action="store_true", help="a routed DEF: the wires are held to the rules too")
     args = parser.parse_args()
 
     sizes, pin_left = read_lef_sizes(args.lef)
+    lef_vias = read_lef_vias(args.lef)
     settings = read_settings(args.settings)
     design = read_def(args.def_path)
     report = Report()
 
-    check_utilization(report, design, settings, sizes, args.level)
+    if args.routed:
+        wired = sum(1 for _, layer, _, special in design["shapes"] if not special)
+        report.check(wired > 0, f"routed DEF holds signal wiring ({wired} shapes)")
+    check_utilization(report, design, settings, sizes, args.level, args.routed)
     if args.level == "top":
         boxes = check_partitions(report, design, sizes)
     else:
         boxes = macro_boxes(design, sizes, {MACRO})
         check_macros(report, design, sizes, pin_left, args.level)
-        check_reserved_tracks(report, design, settings)
+        check_reserved_tracks(report, design, settings, lef_vias, args.routed)
     check_keepouts(report, design, settings, sizes, boxes)
     check_pins(report, design, args.level)
-    check_layers(report, design, settings, args.level)
+    check_layers(report, design, settings, args.level, lef_vias)
     check_chains(report, design, args.level)
 
     print(f"{report.failures} failed")

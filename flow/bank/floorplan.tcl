@@ -48,7 +48,7 @@ place_macro_at [lindex $expected 1] $west_x $lower_y MY
 
 set below [expr {[llength $slots] / 2}]
 set above [expr {[llength $slots] - $below}]
-set east_x [snap_down [expr {$core_right - $macro_width}] $macro_step_x]
+set east_x [expr {[snap_down [expr {$core_right - $macro_width}] $macro_step_x] - $pin_track_offset}]
 set top_stack [snap_down [expr {$core_top - $above * $macro_height}] $macro_step_y]
 place_macro_column [lrange $slots 0 [expr {$below - 1}]] $east_x $core_bottom $macro_height R0
 place_macro_column [lrange $slots $below end] $east_x $top_stack $macro_height R0

@@ -6,6 +6,7 @@ set core_margin_x 1.296                 ;# 24 sites, a whole number of M5 pitche
 set core_margin_y 2.16                  ;# 8 rows, on the macro grid
 set macro_step_x 0.432                  ;# sites and M5 tracks
 set macro_step_y 2.16                   ;# rows and M4 tracks
+set pin_track_offset 0.27               ;# slot macros five sites west, so no M5 track runs over their pins
 set macro_master fakeregfile_128x64
 set expected_macros *expected*
 set slot_macros *slot*
@@ -17,10 +18,17 @@ set pin_side_density 50
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+set routing_adjustments {M2-M6 0.25 M3 0.1 M5 0.1} ;# the vertical layers carry most of the wire
 
 # PLACEMENT
 set place_density 0.62
+set routability_target 0.9              ;# cells swell until routes fill 90% of the capacity
 
 # SCAN
 set sync_first_stage *stage1*
 set max_chain_length 1000
+
+# CLOCK TREE AND REPAIR
+set clock_max_skew 60
+set hold_margin 15                      ;# 5 ps more uncertainty later, 10 ps for routing and flat timing
+set slew_margin 25                      ;# percent of 120 ps, for a later 90 ps limit on data nets

@@ -16,10 +16,17 @@ set pin_side_density 50
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+set routing_adjustments {M2-M6 0.25}
 
 # PLACEMENT
 set place_density 0.68
+set routability_target 1.0
 
 # SCAN
 set sync_first_stage *stage1*
 set max_chain_length 1000
+
+# CLOCK TREE AND REPAIR
+set clock_max_skew 60
+set hold_margin 15                      ;# 5 ps more uncertainty later, 10 ps for routing and flat timing
+set slew_margin 25                      ;# percent of 120 ps, for a later 90 ps limit on data nets

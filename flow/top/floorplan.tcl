@@ -82,12 +82,14 @@ proc grow_regions {seeds} {
 }
 
 # OUTLINE
-# The banks stand in a row between edge strips and set the height, and the
-# die is twice as wide as high. The egress strip gets the room that its cells
+# The banks stand in a row between the south strip and an edge strip and set
+# the height, and the die is twice as wide as high. The south strip is wider,
+# because the ring and scan wires between bank pins and the release buses
+# run along it. The egress strip gets the room that its cells
 # need at the region utilization, and the west column takes the rest for the
 # tagger and the ingress.
 
-set bank_y [snap_up [expr {$core_margin_y + $edge_strip}] $partition_step_y]
+set bank_y [snap_up [expr {$core_margin_y + $south_strip}] $partition_step_y]
 set core_height [snap_up [expr {$bank_y + $bank_height + $edge_strip - $core_margin_y}] $row_height]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set die_width [expr {2 * $die_height}]
@@ -167,6 +169,65 @@ foreach inst $egress {
 }
 puts "regions: [llength [$ingress_region getRegionInsts]] cells in the ingress, [llength [$egress_region getRegionInsts]] in the egress"
 
+# STAGE REGISTERS IN THE CHANNELS
+# Each bank's crossbar stage stands in the channel west of the bank and its
+# release stage in the channel east of it, level with the bank's port band.
+# Left free, the placer pulled them toward the ingress and their buses ran
+# along the strip under the banks. These fences hold through the whole global
+# placement.
+
+proc port_band {master patterns margin} {
+  set low 1e18
+  set high -1e18
+  foreach mterm [$master getMTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$mterm getName]]} {
+        set box [$mterm getBBox]
+        set low [expr {min($low, [$box yMin])}]
+        set high [expr {max($high, [$box yMax])}]
+      }
+    }
+  }
+  return [list [expr {[microns $low] - $margin}] [expr {[microns $high] + $margin}]]
+}
+
+set fences {}
+set index 0
+foreach bank $banks {
+  set box [$bank getBBox]
+  set bank_left [microns [$box xMin]]
+  set bank_right_edge [microns [$box xMax]]
+  set bottom [microns [$box yMin]]
+  lassign [port_band [$bank getMaster] {fp_*} $stage_reach] low high
+  set crossbar [add_region crossbar_stage_$index [list [expr {$bank_left - $channel + $partition_halo}] \
+    [expr {$bottom + $low}] [expr {$bank_left - $partition_halo}] [expr {$bottom + $high}]]]
+  foreach inst [cells_matching [list "g_bank\\\[$index\\\].u_crossbar_stage.*"]] {
+    $crossbar addInst $inst
+  }
+  lappend fences crossbar_stage_$index
+  puts "regions: bank $index crossbar stage [llength [$crossbar getRegionInsts]] cells"
+
+  # The last bank's release stage stays in the egress strip.
+  if {$index < [llength $banks] - 1} {
+    lassign [port_band [$bank getMaster] {enq_*} $stage_reach] low high
+    set release [add_region release_stage_$index [list [expr {$bank_right_edge + $partition_halo}] \
+      [expr {$bottom + $low}] [expr {$bank_right_edge + $channel - $partition_halo}] [expr {$bottom + $high}]]]
+    foreach inst [cells_matching [list "g_bank\\\[$index\\\].u_release_stage.*"]] {
+      $release addInst $inst
+    }
+    lappend fences release_stage_$index
+    puts "regions: bank $index release stage [llength [$release getRegionInsts]] cells"
+  }
+  incr index
+}
+set ::record(fences) $fences
+
+# The strips above and below the bank row are kept sparse during placement.
+# Logic placed there drew its wires along a strip 5 um high, past the row.
+set ::record(sparse_strips) [list \
+  [list $bank_x $core_bottom $bank_right [expr {$bank_y - $partition_halo}]] \
+  [list $bank_x [expr {$bank_y + $bank_height + $partition_halo}] $bank_right $core_top]]
+
 # ROWS AND TAPS
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -203,7 +264,7 @@ place_pins -hor_layers M4 -ver_layers M5
 
 # POWER GRID
 # Rails and M5 and M6 straps over the top's own rows, M7 straps over the whole
-# die, and a grid over each partition that joins its M6 supply pins to M7.
+# die, and cuts from each partition's M6 supply pins up to the M7 straps.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -221,7 +282,5 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $bank_master $tagger_master]
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-
 pdngen
+connect_partition_supplies [concat $banks [list $tagger]]

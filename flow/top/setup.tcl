@@ -4,22 +4,27 @@ set design rob_top
 set core_margin_x 1.296                 ;# 24 sites, a whole number of M5 pitches
 set core_margin_y 2.16                  ;# 8 rows
 set edge_strip 5.4                      ;# top rows between the core edge and any partition
+set south_strip 16.2                    ;# under the bank row, where the ring, scan and release wires run
 set channel 11.52                       ;# between neighbouring banks, at most 12 um
 set partition_step_x 0.576              ;# sites and M3, M5 and M7 tracks
 set partition_step_y 0.192              ;# M4 tracks and the reserved M6 tracks
 set partition_halo 1.08
 set bank_master rob_bank
 set tagger_master rob_tagger
-set ingress_cells {u_ingress.* g_bank*u_arbiter.*}
-set egress_cells {g_bank*u_egress.*}
+set ingress_cells {u_ingress.* g_bank*u_arbiter.* u_registers.* u_core_reset.* u_ring_reset.*}
+set egress_cells {g_bank*u_egress.* u_ring_output.*}
 set region_utilization 0.5              ;# sizes the egress strip
+set strip_density 20                    ;# percent, above and below the bank row
+set stage_reach 20                      ;# stage fences reach this far past a bank's port band
 
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustments {M2-M7 0.25}
 
 # PLACEMENT
 set place_density 0.6
+set routability_target 0.9              ;# cells swell until routes fill 90% of the capacity
 set macro_master fakeregfile_128x64     ;# none at this level
 set pin_side_reserve 4.32
 set pin_side_density 50
@@ -32,3 +37,8 @@ for {set chain 0} {$chain < 19} {incr chain} {
 lappend scan_chains {19 ring_clk}
 set sync_first_stage *stage1*
 set max_chain_length 1000
+
+# CLOCK TREE AND REPAIR
+set clock_max_skew 30                    ;# routing adds up to 30 ps over 488 um
+set hold_margin 15                      ;# 5 ps more uncertainty later, 10 ps for routing and flat timing
+set slew_margin 25                      ;# percent of 120 ps, for a later 90 ps limit on data nets
