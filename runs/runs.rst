@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with 851 ps,
+hold at FF, both by the flow's own timer unless the row says sign-off.
+
+=================== =========== ============ ========== ========= ========= ========== ========== ===========
+Run                 Level       Stage        WNS (ps)   TNS (ns)  Hold (ps) Overflow   DRC        Area (um2)
+=================== =========== ============ ========== ========= ========= ========== ========== ===========
+synth_first         rob_bank    synthesis    +1 (est.)  0         -         -          -          6,569.1
+synth_first         rob_tagger  synthesis    +1 (est.)  0         -         -          -          4,487.2
+synth_first         rob_top     synthesis    0 (est.)   0         -         -          -          6,278.4
+place_first         rob_bank    placement    -104.1     -59.5     -         -          -          -
+place_first         rob_tagger  placement    +72.5      0         -         -          -          -
+place_first         rob_top     placement    -408       -190.8    -         -          -          -
+bank_timing         rob_bank    placement    -22.4      -0.085    -         -          -          7,708
+route_first         rob_bank    6_final      +11.8      0         +17.3     0          0          5,671.5
+route_first         rob_tagger  6_final      +63.5      0         +15.4     0          0          2,956.7
+route_first         rob_top     6_final      +0.85      0         +16.3     0          0          9,236.5
+=================== =========== ============ ========== ========= ========= ========== ========== ===========
+
+Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
+reorder.rst.
