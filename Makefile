@@ -52,6 +52,19 @@ $(addprefix signoff-function-rob_,$(LEVELS)): signoff-function-rob_%:
 	$(SIGNOFF) run signoff/rob_$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff_function/rob_$*
 
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the whole sign-off run of each partition before the
+# top (whose levels check reads the partitions' verdicts under build/signoff), then the own checks.
+.PHONY: signoff $(addprefix signoff-rob_,$(LEVELS))
+signoff: layout
+	$(MAKE) --no-print-directory signoff-rob_bank
+	$(MAKE) --no-print-directory signoff-rob_tagger
+	$(MAKE) --no-print-directory signoff-rob_top
+	$(MAKE) --no-print-directory checks check-floorplan
+
+$(addprefix signoff-rob_,$(LEVELS)): signoff-rob_%:
+	$(SIGNOFF) run signoff/rob_$*.toml -j $(SIGNOFF_CORES)
+
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, so that one failure does not hide the others. The partitions' flows run
 # side by side before the top's.
