@@ -144,10 +144,9 @@ module rob_tb;
 
   // GENERATOR
   bit gen_on [4];
-  int gen_bank_mask = 15;
   int gen_sets = 8;
   int gen_salt = 0;
-  bit gen_one_macro = 1'b0;
+  int gen_macro = -1;               // expected-tag macro of every bucket, or -1 for both
   bit gen_reorder = 1'b0;
   int gen_anomaly = 0;             // anomalies per thousand descriptors
   int gen_expect = ANY_STATUS;
@@ -391,7 +390,7 @@ module rob_tb;
   function automatic logic [11:0] make_bucket(int bank, int lane, int slot);
     logic [7:0] row;
     row = 8'((slot * 37 + gen_salt) % 256);
-    if (gen_one_macro) row[7] = 1'b0;
+    if (gen_macro >= 0) row[7] = gen_macro[0];
     return {2'(bank), row, 2'(lane)};
   endfunction
 
@@ -469,9 +468,7 @@ module rob_tb;
     for (int lane = 0; lane < 4; lane++) begin
       if (gen_on[lane]) begin
         for (int bank = 0; bank < 4; bank++) begin
-          if (gen_bank_mask[bank]) begin
-            while (west_queue[lane][bank].size() < 2) west_queue[lane][bank].push_back(gen_item(lane, bank));
-          end
+          while (west_queue[lane][bank].size() < 2) west_queue[lane][bank].push_back(gen_item(lane, bank));
         end
       end
     end
@@ -900,6 +897,224 @@ module rob_tb;
     end
   endtask
 
+  // BUCKET AND WINDOW SWEEPS
+  // Every bucket of every bank once a pass, in order. Each west lane carries its own field,
+  // so the four fields of a word are first written 256 steps apart.
+  task automatic sweep_buckets(int passes);
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int step = 0; step < 256; step++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            logic [11:0] bucket;
+            bucket = {2'(bank), 8'(step + 64 * lane), 2'(lane)};
+            void'(send(bucket, gen_next[bucket], ORDERED));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic sweep_tags(int passes);
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int step = 0; step < BUCKETS; step++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          logic [9:0] bucket;
+          bucket = {8'(step + 64 * lane), 2'(step / 256)};
+          north_queue[lane].push_back(model.key_for_bucket(bucket, {$urandom, $urandom, $urandom, $urandom}));
+        end
+      end
+    end
+  endtask
+
+  // Only in-order traffic since the last reset: no window can open, so every release is a
+  // cut-through.
+  task automatic check_all_cut_through();
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(HOP_BANK0 + bank, REG_CUT_THROUGH, 32'(model.bank_released[bank]), $sformatf("bank %0d CUT_THROUGH", bank));
+    end
+  endtask
+
+  // Buckets of bank b come from west lane b, so each bank sees its arrivals in send order and
+  // allocates windows in that order. Both expected-tag macros are used.
+  function automatic logic [11:0] window_bucket(int bank, int index);
+    return {2'(bank), 8'(64 + (index * 5) % 192), 2'(bank)};
+  endfunction
+
+  // Each round opens every window of every bank with a one-tag gap and then fills the gaps.
+  // The expected tags are staggered so that over sixteen rounds every window parks a tag in
+  // each of its sixteen slots. A cut-through goes ahead of each opening arrival, so the next
+  // free window has just seen an arrival that did not take it.
+  task automatic window_sweep();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < WINDOWS; index++) begin
+        logic [11:0] bucket;
+        int count;
+        bucket = window_bucket(bank, index);
+        count = (index - int'(gen_next[bucket][3:0]) + 16) % 16;
+        send_run(bucket, int'(gen_next[bucket]), count);
+      end
+    end
+    wait_drained();
+    for (int round = 0; round < 16; round++) begin
+      int fill;
+      fill = cycle + 2 * WINDOWS + 40;
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int window = 0; window < WINDOWS; window++) begin
+          logic [11:0] bucket;
+          logic [11:0] passing;
+          passing = {2'(bank), 8'd50, 2'(bank)};
+          void'(send(passing, gen_next[passing], ORDERED));
+          bucket = window_bucket(bank, (window + round) % WINDOWS);
+          void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED));
+        end
+        for (int window = 0; window < WINDOWS; window++) begin
+          logic [11:0] bucket;
+          bucket = window_bucket(bank, (window + round) % WINDOWS);
+          void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED, fill));
+        end
+      end
+      wait_drained();
+    end
+  endtask
+
+  // Windows opened four cycles apart age in index order. Every later arrival for a new bucket
+  // finds the table full and must force the oldest window, so the gaps go in window order.
+  task automatic oldest_sweep();
+    int aged [4][WINDOWS];
+    int forced_before [4];
+    int start;
+    for (int bank = 0; bank < 4; bank++) begin
+      int status;
+      logic [31:0] value;
+      set_timeout(bank, 4000);
+      ring_read(HOP_BANK0 + bank, REG_FORCED, status, value);
+      forced_before[bank] = int'(value);
+    end
+
+    start = cycle + 10;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < WINDOWS; index++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, index);
+        aged[bank][index] = send(bucket, gen_next[bucket] + 12'd1, ORDERED, start + 4 * index);
+      end
+    end
+
+    start = start + 4 * WINDOWS + 100;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < WINDOWS; index++) begin
+        logic [11:0] bucket;
+        bucket = {2'(bank), 8'(index), 2'(bank)};
+        void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED, start + 30 * index));
+      end
+      for (int index = 0; index < WINDOWS; index++) begin
+        logic [11:0] bucket;
+        bucket = {2'(bank), 8'(index), 2'(bank)};
+        void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED, start + 30 * WINDOWS + 20));
+      end
+    end
+    wait_drained(30 * WINDOWS + 4 * WINDOWS + 1000);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 1; index < WINDOWS; index++) begin
+        if (model.record_first_seen[aged[bank][index]] <= model.record_first_seen[aged[bank][index - 1]]) begin
+          fail($sformatf("bank %0d forced the window opened %0d-th before the one opened %0d-th", bank, index, index - 1));
+          break;
+        end
+      end
+      expect_register(HOP_BANK0 + bank, REG_FORCED, 32'(forced_before[bank] + WINDOWS), $sformatf("bank %0d FORCED", bank));
+      set_timeout(bank, TIMEOUT_DEFAULT);
+    end
+  endtask
+
+  // Window 0 waits past 2^14 cycles before the other windows open, and then must still be
+  // the one forced out when the table is full.
+  task automatic long_wait_sweep();
+    int oldest [4];
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] bucket;
+      set_timeout(bank, 16'hffff);
+      bucket = window_bucket(bank, 0);
+      oldest[bank] = send(bucket, gen_next[bucket] + 12'd1, ORDERED);
+    end
+    wait_cycles(16384 - 700);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 1; index < WINDOWS; index++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, index);
+        void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED));
+      end
+    end
+    wait_cycles(800);
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] bucket;
+      bucket = {2'(bank), 8'd49, 2'(bank)};
+      void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED));
+    end
+    wait_cycles(100);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (model.record_state[oldest[bank]] != RELEASED) fail($sformatf("bank %0d did not force out the window open for 2^14 cycles", bank));
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] bucket;
+      for (int index = 1; index < WINDOWS; index++) begin
+        bucket = window_bucket(bank, index);
+        void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+      end
+      bucket = {2'(bank), 8'd49, 2'(bank)};
+      void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+    end
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
+  endtask
+
+  // TIMEOUT SWEEPS
+  // One gap of one tag on every bank. The delay to its release changes by exactly the change of
+  // TIMEOUT, because only the timer depends on it.
+  task automatic skip_delays(int timeout, output int delay [4]);
+    int ids [4];
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, timeout);
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] bucket;
+      bucket = {2'(bank), 8'd230, 2'(bank)};
+      ids[bank] = send(bucket, gen_next[bucket] + 12'd1, ORDERED);
+    end
+    wait_drained(timeout + 400);
+    for (int bank = 0; bank < 4; bank++) delay[bank] = model.record_first_seen[ids[bank]] - model.record_send_edge[ids[bank]];
+  endtask
+
+  // Every window of every bank waits on a gap of the given length for the same TIMEOUT.
+  task automatic window_timeouts(int timeout, int gap);
+    int ids [4][WINDOWS];
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, timeout);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < WINDOWS; window++) begin
+        logic [11:0] bucket;
+        bucket = {2'(bank), 8'(100 + window), 2'(bank)};
+        ids[bank][window] = send(bucket, gen_next[bucket] + 12'(gap), ORDERED);
+      end
+    end
+    wait_drained(timeout + 1000);
+    for (int bank = 0; bank < 4; bank++) begin
+      int shortest;
+      int longest;
+      shortest = 1 << 30;
+      longest = 0;
+      for (int window = 0; window < WINDOWS; window++) begin
+        int delay;
+        delay = model.record_first_seen[ids[bank][window]] - model.record_send_edge[ids[bank][window]];
+        if (delay < shortest) shortest = delay;
+        if (delay > longest) longest = delay;
+      end
+      $display("bank %0d: gaps of %0d in %0d windows with TIMEOUT %0d released after %0d to %0d cycles",
+               bank, gap, WINDOWS, timeout, shortest, longest);
+      if (longest - shortest > 2) begin
+        fail($sformatf("bank %0d window timeouts took %0d to %0d cycles with TIMEOUT %0d", bank, shortest, longest, timeout));
+      end
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     int probe;
@@ -954,8 +1169,6 @@ module rob_tb;
     logic [11:0] gap_bucket;
     int rogue;
     int start;
-    int late_zero;
-    int late_one;
 
     // R1: one east lane held, the others keep one release per cycle
     gen_reset();
@@ -1001,22 +1214,33 @@ module rob_tb;
     ready_percent[1] = 100;
     wait_drained();
 
-    // R7: the timer pauses while the bank holds no egress credit
-    set_timeout(3, 50);
-    ready_percent[3] = 0;
-    bucket = make_bucket(3, 0, 10);
-    send_run(bucket, 0, EGRESS_DEPTH);
+    // R7: the timers pause while the bank holds no egress credit, in every window of every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      set_timeout(bank, 50);
+      ready_percent[bank] = 0;
+      bucket = make_bucket(bank, 0, 10);
+      send_run(bucket, int'(gen_next[bucket]), EGRESS_DEPTH);
+    end
     wait_cycles(40);
-    gap_bucket = make_bucket(3, 1, 11);
-    late_one = send(gap_bucket, 12'd1, ORDERED);
-    wait_cycles(4 * 50 + 25);
-    late_zero = send(gap_bucket, 12'd0, ORDERED);
-    wait_cycles(50);
-    ready_percent[3] = 100;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < WINDOWS; window++) begin
+        gap_bucket = window_bucket(bank, window);
+        void'(send(gap_bucket, gen_next[gap_bucket] + 12'd1, ORDERED));
+      end
+    end
+    wait_cycles(4 * 50 + WINDOWS + 25);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < WINDOWS; window++) begin
+        gap_bucket = window_bucket(bank, window);
+        void'(send(gap_bucket, gen_next[gap_bucket] - 12'd2, ORDERED));
+      end
+    end
+    wait_cycles(50 + WINDOWS);
+    ready_all(100);
     wait_drained();
-    expect_register(HOP_BANK0 + 3, REG_SKIPPED, 32'h0, "bank 3 SKIPPED after a held egress");
-    if (model.record_release_edge[late_zero] > model.record_release_edge[late_one]) begin
-      fail("gap descriptor released after its successor");
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(HOP_BANK0 + bank, REG_SKIPPED, 32'h0, $sformatf("bank %0d SKIPPED after a held egress", bank));
+      set_timeout(bank, TIMEOUT_DEFAULT);
     end
 
     // Random ready on every lane
@@ -1084,30 +1308,6 @@ module rob_tb;
       wait_drained();
     end
 
-    // Expected-tag write buffer under pressure on one macro
-    // Twenty-four buckets keep the windows below WINDOWS and every gap shorter than TIMEOUT,
-    // so every release stays ORDERED.
-    set_timeout(3, TIMEOUT_DEFAULT);
-    gen_reset();
-    gen_bank_mask = 4'b1000;
-    gen_sets = 6;
-    gen_one_macro = 1'b1;
-    gen_reorder = 1'b1;
-    gen_expect = ORDERED;
-    traffic_on();
-    wait_cycles(500);
-    stop_traffic();
-    wait_drained();
-    gen_sets = 64;
-    gen_reorder = 1'b0;
-    traffic_on();
-    wait_cycles(300);
-    stop_traffic();
-    wait_drained();
-    gen_sets = 8;
-    gen_bank_mask = 15;
-    gen_one_macro = 1'b0;
-
     // Head 4 missing with 5 parked, then 4 and 6 back to back
     for (int spacing = 0; spacing < 3; spacing++) begin
       bucket = {2'd0, 8'(100 + spacing), 2'd2};
@@ -1134,6 +1334,30 @@ module rob_tb;
       void'(send(bucket, 12'd22, ORDERED));
       wait_drained();
     end
+
+    // Expected-tag write buffers under pressure, one macro of every bank at a time
+    // Twenty-four buckets a bank keep the windows below WINDOWS and every gap shorter than
+    // TIMEOUT, so every release stays ORDERED.
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
+    gen_expect = ORDERED;
+    for (int macro = 0; macro < 2; macro++) begin
+      gen_reset();
+      gen_macro = macro;
+      gen_sets = 6;
+      gen_reorder = 1'b1;
+      traffic_on();
+      wait_cycles(500);
+      stop_traffic();
+      wait_drained();
+      gen_sets = 64;
+      gen_reorder = 1'b0;
+      traffic_on();
+      wait_cycles(300);
+      stop_traffic();
+      wait_drained();
+    end
+    gen_sets = 8;
+    gen_macro = -1;
     for (int bank = 0; bank < 4; bank++) check_bank_counters(bank);
   endtask
 
@@ -1174,6 +1398,14 @@ module rob_tb;
       if (status != RING_OK || forced < 4) fail($sformatf("bank 2 FORCED %0d with %0d windows asked for", forced, WINDOWS + 4));
     end
     expect_register(HOP_BANK0 + 2, REG_ACTIVE_WINDOWS, 32'h0, "bank 2 ACTIVE_WINDOWS");
+
+    // Every window and slot of every bank, then forced timeouts in window order
+    window_sweep();
+    oldest_sweep();
+    long_wait_sweep();
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(HOP_BANK0 + bank, REG_ACTIVE_WINDOWS, 32'h0, $sformatf("bank %0d ACTIVE_WINDOWS", bank));
+    end
   endtask
 
   task automatic test_tagger();
@@ -1288,6 +1520,42 @@ module rob_tb;
     wait_drained();
     check_bank_counters(2);
     check_top_counters();
+
+    // Every counter of every bank away from zero, and every word of every expected-tag and
+    // counter macro written, before a third reset
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] next;
+      bucket = {2'(bank), 8'd90, 2'(bank)};
+      send_run(bucket, int'(gen_next[bucket]), 3);
+      next = gen_next[bucket];
+      void'(send(bucket, next - 12'd2, LATE));
+      void'(send(bucket, next + 12'd40, AHEAD));
+      void'(send(bucket, next + 12'd1, ORDERED));
+      void'(send(bucket, next + 12'd1, DUPLICATE));
+      void'(send(bucket, next, ORDERED));
+      gen_next[bucket] = next + 12'd2;
+      for (int window = 0; window <= WINDOWS; window++) begin
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] + 12'd1, ANY_STATUS));
+      end
+    end
+    wait_cycles(150);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window <= WINDOWS; window++) begin
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] - 12'd2, ANY_STATUS));
+      end
+    end
+    sweep_buckets(1);
+    sweep_tags(1);
+    wait_drained();
+    core_reset_pulse(8);
+    sweep_buckets(2);
+    sweep_tags(2);
+    wait_drained();
+    check_all_cut_through();
+    for (int bank = 0; bank < 4; bank++) check_bank_counters(bank, 0);
+    check_tagger_counters();
   endtask
 
   task automatic test_ring_reset();
@@ -1348,6 +1616,12 @@ module rob_tb;
       expect_register(HOP_BANK0 + bank, REG_TIMEOUT, 32'(TIMEOUT_DEFAULT), $sformatf("bank %0d TIMEOUT", bank));
     end
 
+    // TIMEOUT keeps bits 15:0 only
+    for (int bank = 0; bank < 4; bank++) begin
+      ring_write(HOP_BANK0 + bank, REG_TIMEOUT, 32'hffff_ffff, RING_OK);
+      expect_register(HOP_BANK0 + bank, REG_TIMEOUT, 32'h0000_ffff, $sformatf("bank %0d TIMEOUT after writing ones", bank));
+    end
+
     // TIMEOUT write and read back, R14 back to back
     for (int bank = 0; bank < 4; bank++) begin
       ring_write(HOP_BANK0 + bank, REG_TIMEOUT, 32'(300 + bank), RING_OK);
@@ -1359,6 +1633,15 @@ module rob_tb;
     end
     ring_access(HOP_TAGGER, 1'b0, REG_NODE_INFO, 32'h0, status, value, answered, 1'b1);
     if (!answered || status != RING_OK || value !== NODE_INFO_TAGGER) fail("back-to-back read of another node failed");
+    for (int hop = HOP_TOP; hop <= HOP_TAGGER; hop++) begin
+      logic [31:0] info;
+      info = (hop == HOP_TOP) ? NODE_INFO_TOP : NODE_INFO_TAGGER;
+      expect_register(hop, REG_NODE_INFO, info, $sformatf("hop %0d NODE_INFO", hop));
+      ring_access(hop, 1'b0, REG_NODE_INFO, 32'h0, status, value, answered, 1'b1);
+      if (!answered || status != RING_OK || value !== info) begin
+        fail($sformatf("hop %0d back-to-back read: answered %0d status %0d data %h", hop, answered, status, value));
+      end
+    end
 
     // Unknown addresses, read-only registers, unclaimed frames
     expect_status(HOP_TOP, 8'h0b, 1'b0, RING_NO_REGISTER, "top address 0x0b");
@@ -1427,6 +1710,34 @@ module rob_tb;
       expect_register(HOP_BANK0 + 3, REG_TIMEOUT, 32'(TIMEOUT_DEFAULT), "bank 3 TIMEOUT after the reset pulse");
       expect_register(HOP_BANK0 + 3, REG_NODE_INFO, NODE_INFO_BANK, "bank 3 NODE_INFO after the reset pulse");
     end
+
+    // R13 on every node, with the reset pulse placed around the node's answer. The node sends
+    // its header 7 - hop ring cycles before the read returns here.
+    for (int hop = 0; hop < 6; hop++) begin
+      logic [31:0] info;
+      int start;
+      int answer;
+      info = (hop == HOP_TOP) ? NODE_INFO_TOP : (hop == HOP_TAGGER) ? NODE_INFO_TAGGER : NODE_INFO_BANK;
+      start = cycle;
+      ring_read(hop, REG_NODE_INFO, status, value);
+      answer = cycle - start - (15 - 2 * hop) * 10 * 500 / int'(period_ns * 1000.0);
+      for (int offset = (answer > 44) ? answer - 44 : 0; offset <= answer + 12; offset += 4) begin
+        fork
+          ring_access(hop, 1'b0, REG_NODE_INFO, 32'h0, status, value, answered);
+          begin
+            repeat (offset) @(tick);
+            assert_core_reset();
+            wait_cycles(6);
+            release_core_reset();
+          end
+        join
+        if (!answered) fail($sformatf("hop %0d: no answer with a core reset %0d cycles into the read", hop, offset));
+        else if (status == RING_OK && value !== info) fail($sformatf("hop %0d: read across a core reset answered OK with %h", hop, value));
+        else if (status != RING_OK && value !== 32'h0) fail($sformatf("hop %0d: read answered status %0d with data %h", hop, status, value));
+        else if (status == RING_NO_REGISTER) fail($sformatf("hop %0d: read across a core reset answered NO_REGISTER", hop));
+        wait_link_ready();
+      end
+    end
   endtask
 
   task automatic test_statuses();
@@ -1494,25 +1805,6 @@ module rob_tb;
     void'(send(bucket, 12'd3, ORDERED));
     wait_drained();
 
-    // Every window of a bank times out after the same delay
-    begin
-      int ids [WINDOWS];
-      int shortest;
-      int longest;
-      for (int window = 0; window < WINDOWS; window++) ids[window] = send({2'd1, 8'(100 + window), 2'd0}, 12'd1, ORDERED);
-      wait_drained(800);
-      shortest = 1 << 30;
-      longest = 0;
-      for (int window = 0; window < WINDOWS; window++) begin
-        int delay;
-        delay = model.record_first_seen[ids[window]] - model.record_send_edge[ids[window]];
-        if (delay < shortest) shortest = delay;
-        if (delay > longest) longest = delay;
-      end
-      $display("skips in %0d windows with TIMEOUT 100 released after %0d to %0d cycles", WINDOWS, shortest, longest);
-      if (longest - shortest > 2) fail($sformatf("window timeouts took %0d to %0d cycles with TIMEOUT 100", shortest, longest));
-    end
-
     // TIMEOUT 0 acts as 1
     bucket = {2'd2, 8'd18, 2'd0};
     first = send(bucket, 12'd1, ORDERED);
@@ -1520,7 +1812,31 @@ module rob_tb;
     if (model.record_first_seen[first] - model.record_send_edge[first] > CUT_THROUGH_CYCLES + 12) begin
       fail("TIMEOUT 0 did not expire at once");
     end
-    for (int bank = 0; bank < 3; bank++) check_bank_counters(bank);
+
+    // Skip delay follows TIMEOUT to the cycle
+    begin
+      int base [4];
+      int delay [4];
+      int timeouts [4];
+      timeouts = '{0, 2, 100, 1024};
+      skip_delays(1, base);
+      foreach (timeouts[i]) begin
+        skip_delays(timeouts[i], delay);
+        for (int bank = 0; bank < 4; bank++) begin
+          int expected;
+          expected = base[bank] + ((timeouts[i] == 0) ? 0 : timeouts[i] - 1);
+          if (delay[bank] != expected) begin
+            fail($sformatf("bank %0d skip with TIMEOUT %0d took %0d cycles, expected %0d as TIMEOUT 1 took %0d",
+                           bank, timeouts[i], delay[bank], expected, base[bank]));
+          end
+        end
+      end
+    end
+
+    // Every window of every bank times out after the same delay
+    window_timeouts(100, 1);
+    window_timeouts(4096, 2);
+    for (int bank = 0; bank < 4; bank++) check_bank_counters(bank);
   endtask
 
   task automatic test_random();
