@@ -6,20 +6,23 @@ who had only the requirements and the plan. They worked concrete cases through
 it and reported the faults that they could show. Findings R1 to R14 come from
 the first review and S1 to S5 from the second. Every case held for the plan as
 it then stood, and each fix is now part of *Variscite-ROB interface* and
-*Variscite-ROB plan*.
+*Variscite-ROB plan*. Cases M1 and M2 are the two counterexamples that the
+Murphi model of the bank pipeline found in the rules as first written.
 
-Bench runs are runs of the top-level testbench. ``make model`` runs the
-Murphi models ``model/messages.m`` and ``model/bank_pipeline.m``. Layout runs
-marked "not yet run" have not been made.
+Bench runs are runs of the top-level testbench, named by their plusargs.
+``make model`` runs the Murphi models ``model/messages.m`` and
+``model/bank_pipeline.m``. Layout findings are covered by the run records in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 37 30 20
+   :widths: 5 7 30 26 10 22
 
    * - ID
      - Severity
      - Failing case
      - Fix
+     - Status
      - Covered by
    * - R1
      - serious
@@ -27,6 +30,7 @@ marked "not yet run" have not been made.
        ``enq_ready[2]`` low for 200 cycles, every lane's credits pile up in
        its bank 2 queue within about 40 cycles and banks 0, 1 and 3 run dry.
      - Credits per lane and bank (``fp_credit[15:0]``), eight for each queue.
+     - fixed
      - ``+test=backpressure``
    * - R2
      - serious
@@ -37,7 +41,8 @@ marked "not yet run" have not been made.
      - B2 decides against the state at its own edge, with its own last
        allocation, the drain's update of the same cycle and reads merged with
        the write buffer.
-     - ``+test=bank_hazards`` (tags 7, 6, 5), ``model/bank_pipeline.m``
+     - fixed
+     - ``+test=bank_hazards`` (tags 7, 6, 5), ``make model``
    * - R3
      - serious
      - Head 100 with 101 parked. 100 cuts through, the drain releases 101 and
@@ -46,8 +51,8 @@ marked "not yet run" have not been made.
      - A window closes only when its map is empty after both updates. B2
        ignores a hinted window that is no longer valid and takes the
        expected tag merged with the pending write-back.
-     - ``+test=bank_hazards`` (tags 101, 100, 102, 103),
-       ``model/bank_pipeline.m``
+     - fixed
+     - ``+test=bank_hazards`` (tags 101, 100, 102, 103), ``make model``
    * - R4
      - serious
      - In one cycle the drain closes the window of bucket 5 (head write-back)
@@ -57,6 +62,7 @@ marked "not yet run" have not been made.
      - Every expected-tag write goes through the write buffer, which issues
        one write a macro an edge. ``rob_sram_2p`` asserts against a read and
        a write of one word at one edge.
+     - fixed
      - ``+test=bank_hazards``, and the assertion in every run
    * - R5
      - serious
@@ -67,7 +73,9 @@ marked "not yet run" have not been made.
        expected tags have the same case.
      - Writes are issued only at edges that do not read the same word, and
        every read merges the pending fields.
-     - ``+test=tagger`` (four-state), both models
+     - fixed
+     - ``+test=tagger`` (four-state), ``make model`` (bank pipeline, for the
+       expected tags)
    * - R6
      - serious
      - Head h+1 parked. h cuts through, the drain picks h+1, and in the next
@@ -76,14 +84,17 @@ marked "not yet run" have not been made.
      - The drain owns the output register in the cycle after its pick and B2
        does not release into it. S1 and S4 now also keep in-window arrivals
        off the output.
-     - ``+test=bank_hazards``, order property of ``model/bank_pipeline.m``
+     - fixed
+     - ``+test=bank_hazards``, ``make model`` (order property of the bank
+       pipeline)
    * - R7
      - serious
      - ``enq_ready[0]`` is low longer than the timeout while tag 5 of a
        waiting window sits in the top's queue behind the stalled bank. The
        timer skips 5, 6 leaves first and 5 is later judged LATE.
      - Window timers stop while the bank holds no egress credit.
-     - ``+test=backpressure``
+     - fixed
+     - ``+test=backpressure`` (no model property checks the timer pause)
    * - R8
      - serious
      - Every window is open. The arrival that needs a window waits at B1,
@@ -91,7 +102,9 @@ marked "not yet run" have not been made.
        it, and every window leaves only by a full timeout.
      - The window with the largest timer expires at once (FORCED), and the
        arrival takes the window that frees.
-     - ``+test=full_table``, ``model/messages.m``
+     - fixed
+     - ``+test=full_table``, ``make model`` (one window, no deadlock). The
+       forced timeout's latency rests on the bench alone.
    * - R9
      - serious
      - After a core reset alone in mid-traffic, a 128-cycle memory sweep held
@@ -99,6 +112,7 @@ marked "not yet run" have not been made.
        cycles.
      - No sweep. A valid flop for each macro word, cleared by reset, makes an
        unwritten word read as zero.
+     - fixed
      - ``+test=core_reset``
    * - R10
      - serious
@@ -107,7 +121,9 @@ marked "not yet run" have not been made.
        M7 (about 1,300 usable tracks for 1,240 wires).
      - A strip of top rows at least 4 um wide along every die edge, with the
        tagger below the north strip.
-     - placement run of ``rob_top`` (not yet run)
+     - fixed
+     - ``runs/route_first.rst`` (port buffers in the top's 5.4 um edge
+       strips, the top's grid)
    * - R11
      - serious
      - About 1,150 tagger macro inputs need 50 ps of hold. At about five
@@ -115,15 +131,20 @@ marked "not yet run" have not been made.
        against 7%, and the ECO's 750 cells cannot add them later.
      - HB delay cells allowed for hold, macro clock pins on the register
        tree, and base hold repaired against the later 10 ps.
-     - hold repair of ``rob_tagger`` (not yet run)
+     - fixed
+     - ``runs/route_first.rst`` (hold repair with HB delay cells). Delay-cell
+       area is 4.5% in the tagger, 2.3% in the bank (48 windows) and 6.2% at
+       the top, estimates on the typical-only macro view.
    * - R12
      - minor
      - Reserved M6 tracks are 0.192 um apart, and a stock 0.288 um M6 strap
        covers one or two of them.
-     - Partition M6 straps are built from minimum-width wires on the free
-       tracks only.
-     - floorplan check in CI, supply wires against reserved tracks (not yet
-       run)
+     - Partition M6 supply wires are built from minimum-width wires on the
+       free tracks only, with one staggered cut per M5 crossing.
+     - fixed
+     - ``runs/route_first.rst`` (reserved M6 tracks), and the floorplan check
+       in CI, which checks signal and supply wires against the reserved
+       tracks
    * - R13
      - minor
      - The core has raised its acknowledge and holds the read data when a
@@ -131,6 +152,7 @@ marked "not yet run" have not been made.
        the acknowledge. The ring then returns cleared data with status OK.
      - A core reset during an open access ends it with status ABORTED, never
        stale data with OK.
+     - fixed
      - ``+test=ring`` (``rst_n`` swept across an open read)
    * - R14
      - minor
@@ -138,6 +160,7 @@ marked "not yet run" have not been made.
        no ready, so words behind an open access have nowhere to wait.
      - One access in flight on the ring. A request that reaches a node still
        closing its last handshake waits inside the node.
+     - fixed
      - ``+test=ring`` (two accesses back to back)
    * - S1
      - serious
@@ -147,7 +170,8 @@ marked "not yet run" have not been made.
        sends 4, 6, 5.
      - Every arrival for a bucket with a window parks, the head tag included.
        Only the drain releases from a window.
-     - ``+test=bank_hazards`` (case 1), ``model/bank_pipeline.m``
+     - fixed
+     - ``+test=bank_hazards`` (case 1), ``make model``
    * - S2
      - serious
      - Head 4 with 5 parked, then tags 4 and 21 back to back. With the drain
@@ -156,7 +180,8 @@ marked "not yet run" have not been made.
        corrupted.
      - B2 holds one cycle when its slot write addresses the word that the
        drain reads at that edge.
-     - ``+test=bank_hazards`` (case 2), ``model/bank_pipeline.m``
+     - fixed
+     - ``+test=bank_hazards`` (case 2), ``make model``
    * - S3
      - serious
      - Bucket 1's counter holds 937 before a reset in mid-traffic. Bucket 0
@@ -165,6 +190,7 @@ marked "not yet run" have not been made.
        bank's expected tags fail the same way, so tagger and bank disagree.
      - The first write to a word whose valid flop is clear writes all four
        fields, with zero in those that have no new value.
+     - fixed
      - ``+test=core_reset`` (second reset)
    * - S4
      - serious
@@ -174,21 +200,51 @@ marked "not yet run" have not been made.
        4,000. An in-order workload hides this.
      - B2 keeps running while the drain releases. An in-order arrival with no
        window opens one and parks in that cycle, so B2 holds only when no
-       window is free.
-     - ``+test=reorder`` (reorder_descriptors_per_kcycle)
+       window is free. Drain focus serves a lagging window first.
+     - partly fixed, listed miss
+     - ``+test=reorder`` (reorder_descriptors_per_kcycle, see the plan,
+       section Results)
    * - S5
      - serious
      - No port shows when the block's reset starts or ends. A sender that
        leaves reset later loses initial credits (all eight, and its lane
        hangs), a sender that is not reset counts 16 credits for eight
        entries, and one that sends into the reset loses the descriptor.
-     - Registered ``fp_link_up``, initial credits in cycles R+2 to R+9, and
-       a sender that holds its counts at zero while ``fp_link_up`` is low.
+     - Registered ``fp_link_up``, high from cycle R+1, initial credits in
+       cycles R+2 to R+9, and a sender that holds its counts at zero while
+       ``fp_link_up`` is low.
+     - fixed
      - ``+test=core_reset`` (link-up, credits cleared)
+   * - M1
+     - serious
+     - A window of bucket 0 closes at edge e and queues expected tag 2 in the
+       write buffer. A duplicate of tag 0, hinted to that window, is judged
+       LATE and holds because the drain owns the output. The buffer then
+       writes the word, and the held operand sees the valid flop set with
+       read data from before the write, so it reads X or releases tag 0 a
+       second time as ORDERED.
+     - B2 keeps its merged expected tag in a register while it holds, and
+       updates it when a window of the same bucket closes and writes back its
+       head.
+     - fixed
+     - ``+test=bank_hazards``, ``make model``
+   * - M2
+     - serious
+     - Tag 2 opens a window for bucket A and parks at edge e. A duplicate of
+       tag 2 enters B2 at e with a missed hint, is found DUPLICATE through the
+       last-allocation correction, and holds because the drain owns the
+       output. One cycle later that correction no longer names the window,
+       so the duplicate opens a second window for the bucket.
+     - The last-allocation hint is kept with the held operand.
+     - fixed
+     - ``+test=bank_hazards``, ``make model``
 
-The first review also checked these and found them sound: macro counts and
-word maps (40 macros at 48 windows), the cut-through and tag latencies
-against their limits, the five-cycle west credit loop against eight credits, macro
-paths with the 10% typical-only derate, port budgets against the mean clock
-arrival, reset order across the levels, scan chains on one clock each, the IR
-split, and the sign-off capacity (the largest level is about 60,000 cells).
+The first review also checked these and found them sound for the plan as it
+then stood: macro counts and word maps (40 macros at 48 windows, now 48 at
+64), the cut-through and tag latencies against their limits, the five-cycle
+west credit loop against eight credits, macro paths with the 10%
+typical-only derate, port budgets against the mean clock arrival, reset order
+across the levels, scan chains on one clock each, the IR split, and the
+sign-off capacity (the largest level is about 60,000 cells). The bus stages
+have since added two cycles to the cut-through and to each bank credit loop,
+and the plan derives both again.

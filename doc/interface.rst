@@ -79,7 +79,8 @@ east lanes 851 - 300 = 551 ps).
      - 66
      - clk or ring_clk
      - half the chain's clock period
-     - scan chains (see the plan, section Scan and test)
+     - scan chains (see the plan, section Scan and test). Bits 19, 29, 39,
+       49, 59 and 65 are the ring_clk chains, the rest run on clk
    * - fp_valid
      - in
      - 4
@@ -233,7 +234,7 @@ budgets of the partition ports are in the plan, section Port budgets.
      - in
      - 1
      - clk
-     - descriptor from the top's crossbar register
+     - descriptor from the top's crossbar bus stage
    * - fp_desc
      - in
      - 64
@@ -258,7 +259,7 @@ budgets of the partition ports are in the plan, section Port budgets.
      - out
      - 1
      - clk
-     - release into the top's egress buffer
+     - release toward the top's egress buffer
    * - enq_desc
      - out
      - 64
@@ -285,7 +286,7 @@ budgets of the partition ports are in the plan, section Port budgets.
      - ring_clk
      - ring output
 
-The bank has the parameter ``WINDOWS`` (48). It is never overridden in the
+The bank has the parameter ``WINDOWS`` (64). It is never overridden in the
 top.
 
 Tagger
@@ -466,7 +467,7 @@ Tag distance rules
 ~~~~~~~~~~~~~~~~~~
 
 The bank keeps an expected tag for each of the 1,024 buckets of its lane, and
-up to 48 windows. A window holds a bucket, a head tag, a 16-slot presence map
+up to 64 windows. A window holds a bucket, a head tag, a 16-slot presence map
 and a timer. An arrival is judged by its distance ``d = (tag - ref) mod
 4096``. The reference ``ref`` is the head of the bucket's window if it has
 one, else the bucket's expected tag. Both are taken as they stand at the
@@ -510,7 +511,9 @@ as advanced).
 Only the drain releases from a window, so no release of a bucket overtakes a
 parked descriptor of that bucket. The drain works every cycle. Among the
 windows that are ready (the head slot is taken, or the timer has expired) it
-picks one in round-robin order.
+picks one in round-robin order. A window for which an arrival in the bank's
+pipeline is 16 or more tags ahead of its head is picked next (see the plan,
+section Bank pipeline).
 
 - If the head slot is taken, the parked descriptor is released ORDERED, the
   head advances by 1 and the timer restarts at 0. This needs an egress credit.
@@ -529,13 +532,18 @@ A window's timer counts clk cycles while the window is open, its head slot is
 empty and the bank holds an egress credit. It stops while the bank holds no
 egress credit, because the missing descriptor may be waiting behind the
 stalled output. The timer expires when it reaches TIMEOUT (a bank register,
-1,024 cycles after reset, where 0 acts as 1). A write to TIMEOUT applies from
-the cycle after the write and does not restart the timers.
+1,024 cycles after reset, where 0 acts as 1), and an expired window's timer
+stops. A write to TIMEOUT applies from the cycle after the write and does not
+restart the timers.
 
-When an arrival needs a new window and all 48 are open, the bank forces the
-window whose timer is largest to expire at once (FORCED + 1). Ties go to the
-lower window index, and the comparison may use timer values up to two cycles
-old. The arrival waits until a window closes and then takes it.
+The bank forces a timeout when an arrival opens a window for a gap (distance
+1 to 15, no window) while every window is open, none has expired and none
+closes at that edge. It then marks the window whose timer is largest as
+expired, and FORCED counts each such force. Ties go to the lower window
+index, and the comparison may use timer values up to three cycles old. The
+arrival waits until a window closes and then takes it. An in-order arrival
+without a window that finds no free window while the drain owns the output
+waits without forcing.
 
 Partition protocols
 ~~~~~~~~~~~~~~~~~~~
@@ -546,12 +554,18 @@ Between the top and each bank two credit links run in clk.
   against credits for the bank's eight-entry input buffer. The bank pulses
   ``fp_credit`` once for each entry that leaves the buffer. After reset the
   top holds no credit, and the bank pulses the eight initial credits in cycles
-  R+2 to R+9.
+  R+2 to R+9. An entry that leaves during those cycles adds its pulse after
+  them, so every entry returns exactly one credit.
 - Bank to egress. The bank sends one release a cycle on ``enq_valid`` against
   credits for the top's eight-entry egress buffer of its lane. The top pulses
   ``enq_credit`` once for each release taken at the east port. After reset the
-  bank holds no credit, and the top pulses the eight initial credits in
-  cycles R+2 to R+9.
+  bank holds no credit, and the eight initial credits reach the bank's
+  ``enq_credit`` pin in cycles R+3 to R+10.
+
+In the top every bus between a bank and the west or east strip, and every
+credit pulse, passes one register stage in the channel beside the bank. The
+bank sees only its own registered pins, and the stages count in the latency
+below.
 
 Latency
 -------
@@ -563,7 +577,7 @@ top port to the edge that drives the output valid at the top port.
 Path                         Input cycle   Output valid in cycle Edges
 ============================ ============= ===================== =====
 tag request to response      c             c+3                   2
-descriptor to release        c             c+7                   6
+descriptor to release        c             c+9                   8
 ============================ ============= ===================== =====
 
 The second row holds for an in-order descriptor of a bucket without a window,
@@ -584,10 +598,10 @@ Hop Node             NODE_INFO
 === ================ ===================
 0   top              0x0000_0001
 1   tagger           0x0000_0002
-2   bank 0           0x0030_0003
-3   bank 1           0x0030_0003
-4   bank 2           0x0030_0003
-5   bank 3           0x0030_0003
+2   bank 0           0x0040_0003
+3   bank 1           0x0040_0003
+4   bank 2           0x0040_0003
+5   bank 3           0x0040_0003
 === ================ ===================
 
 Frame
@@ -647,8 +661,8 @@ Register map
 ~~~~~~~~~~~~
 
 Registers are 32 bits at word addresses. Every counter is read-only, wraps at
-2^32, is cleared by a core reset and lags its events by at most two clk
-cycles. Unused bits read as 0.
+2^32, is cleared by a core reset and lags its events by up to three clk
+cycles, as does ACTIVE_WINDOWS. Unused bits read as 0.
 
 Common to every node:
 

@@ -21,13 +21,15 @@ Data flows west to east.
   own four queues and never blocks the others.
 - Crossbar (top). Each bank has a round-robin arbiter over the four queues
   that hold work for it. The winner goes into the bank's crossbar register
-  near the west edge, against credits for the bank's input buffer.
+  near the west edge, against credits for the bank's input buffer, and then
+  through a bus stage in the channel beside the bank.
 - Bank (partition, four copies). Each bank restores the order of the 1,024
   buckets of its lane. Expected tags are kept in SRAM, active windows in
   flops, and parked descriptors in slot SRAM. In-order descriptors cut
   through, the rest park until the gap fills or times out.
-- Egress (top). One buffer per east lane near the east edge returns credits
-  to its bank and drives the enqueue port from flops.
+- Egress (top). A release passes a bus stage in the channel east of its bank
+  and enters one buffer per east lane near the east edge, which returns
+  credits to the bank and drives the enqueue port from flops.
 - Tagger (partition). Four independent lanes hash a 128-bit flow key to one
   of 1,024 buckets and return the bucket's counter as the tag.
 - Ring. A 32-bit register ring on ring_clk threads the top, the tagger and
@@ -36,20 +38,32 @@ Data flows west to east.
 Levels and instances
 ~~~~~~~~~~~~~~~~~~~~
 
-========== =================== ================= ====== ===================
-Level      Module              Instances         Macros Instance estimate
-========== =================== ================= ====== ===================
-top        ``rob_top``         1                 none   35,000 own cells
-bank       ``rob_bank``        ``u_bank0`` to    8 each 60,000 each
-                               ``u_bank3``
-tagger     ``rob_tagger``      ``u_tagger``      8      25,000
-========== =================== ================= ====== ===================
+========== =================== =========================== =========
+Level      Module              Instances                   Macros
+========== =================== =========================== =========
+top        ``rob_top``         1                           none
+bank       ``rob_bank``        ``u_bank0`` to ``u_bank3``  10 each
+tagger     ``rob_tagger``      ``u_tagger``                8
+========== =================== =========================== =========
 
 Each partition is hardened once, and the four banks share one layout. The
-sizing parameter is ``WINDOWS``, the number of active windows in a bank. It is
-48, and the RTL accepts 16 to 64 in steps of 8. The floorplan below is drawn
-for 48. At 64 the bank needs eight slot macros, whose column (285 um) no
-longer fits the bank's height, so another value needs a new floorplan.
+sizing parameter is ``WINDOWS``, the number of active windows in a bank. The
+RTL accepts 16 to 64 in steps of 8, and we set it to 64, the value at which
+the bank comes nearest its instance estimate. The first synthesis
+(``runs/synth_first.rst``) gave these sizes.
+
+================== ========== ================== =========== =====================
+Level              Cells      Instance estimate  Registers   Area with macros (um2)
+================== ========== ================== =========== =====================
+bank, 48 windows   32,593     60,000             5,523       6,569.1
+bank, 64 windows   41,661     60,000             6,607       8,251.2
+tagger             15,789     25,000             3,431       4,487.2
+top own            32,393     35,000             15,373      6,278.4
+================== ========== ================== =========== =====================
+
+Every level is below its estimate, because the window table, its match and
+its pick need far less logic than the estimate assumed. We neither padded a
+level nor cut its function.
 
 Shared RTL stands behind wrappers: ``rob_sram_2p`` for every macro,
 ``rob_clock_gate`` (``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) for
@@ -63,12 +77,12 @@ Memories and word maps
 Every macro is the kit's register file ``fakeregfile_128x64``. It has 128
 words of 64 bits, one read and one write port (both on clk here) and a bit
 write mask. It measures 8.36 x 33.6 um, has every pin on its left edge in M4,
-and obstructs M1 to M4. The kit ships no usable
-model and no GDS. We write our own model, in which a read of a word at the
-edge that writes it returns X in every bit of the word, and the memory starts
-as X. ``rob_sram_2p`` asserts that no read and write of one word meet at one
-edge. LVS treats the macro as a black box. Its Liberty view is a typical one
-only, so every figure that rests on it is an estimate.
+and obstructs M1 to M4. The kit ships no usable model and no GDS. We write
+our own model, in which a read of a word at the edge that writes it returns X
+in every bit of the word, and the memory starts as X. ``rob_sram_2p`` asserts
+that no read and write of one word meet at one edge. LVS treats the macro as
+a black box. Its Liberty view is a typical one only, so every figure that
+rests on it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +100,7 @@ only, so every figure that rests on it is an estimate.
      - four 16-bit fields, tag in bits ``field*16 +: 12``, bits 15:12 zero
    * - slots
      - bank
-     - ``WINDOWS/8`` = 6
+     - ``WINDOWS/8`` = 8
      - macro ``w/8``, word ``(w mod 8)*16 + (tag mod 16)``
      - 64-bit descriptor
    * - tag counters
@@ -97,8 +111,8 @@ only, so every figure that rests on it is an estimate.
 
 A slot's address depends only on its window and its tag, so it never moves
 while the head advances. A drained slot needs no status store, since every
-descriptor released from a window is ORDERED. With 48 windows the block holds
-4 x (2 + 6) + 8 = 40 macros.
+descriptor released from a window is ORDERED. With 64 windows the block holds
+4 x (2 + 8) + 8 = 48 macros.
 
 Valid flops. No memory is swept after reset. Each word of an expected-tag or
 counter macro has a valid flop, cleared by reset (256 in a bank, 1,024 in the
@@ -121,28 +135,29 @@ that macro's valid flops.
 - The buffer reports full when fewer than two entries are free.
 
 The bank's buffers have two inputs (B2 and the drain's write-back), the
-tagger's one.
+tagger's one. In the bank, writes into the buffers are staged one edge to
+shorten B2's path, and the merge forwards the staged writes.
 
 Bank pipeline
 -------------
 
 Edges are numbered as in the cut-through table of `Latency`_. A window holds
 valid, bucket (10 bits), head (12), map (16), timer (16) and expired, about
-56 flops, and all 48 are compared in parallel.
+56 flops, and all 64 are compared in parallel.
 
 ======= ============ ============================================================
 Stage   Registered   Work
         at edge
 ======= ============ ============================================================
-B0      4            Bank input register. Eight-entry input buffer with bypass,
-                     so the input register is the B1 operand in cycle 4 when
+B0      5            Bank input register. Eight-entry input buffer with bypass,
+                     so the input register is the B1 operand in cycle 5 when
                      the buffer is empty. One ``fp_credit`` pulse for each entry
                      that leaves.
-B1      5            The expected-tag macro samples the read address. The
+B1      6            The expected-tag macro samples the read address. The
                      bucket is matched against every valid window, and the
                      hint (hit and window index) is registered. The operand
                      moves to B2.
-B2      6            Decision by the rules in *Variscite-ROB interface*,
+B2      7            Decision by the rules in *Variscite-ROB interface*,
                      section Tag distance rules, against the state as it
                      stands at this edge. Park (slot write and map bit),
                      release into the output register, expected tag + 1 into
@@ -159,23 +174,51 @@ no longer valid is ignored, and the expected tag (merged with the write
 buffer) is used instead. The reference is the head plus one when the drain
 advances that window in the same cycle. A window closes at the edge at which
 its map is empty after both the drain's and B2's updates, and its head goes
-into the write buffer as the bucket's expected tag at that edge.
+into the write buffer as the bucket's expected tag at that edge. The next
+free window is chosen a cycle ahead, so a window that closes can be allocated
+again one cycle later.
 
 B2 holds its operand, and B1 and B0 stall behind it, in these cases:
 
 - It must release at once (LATE, AHEAD, DUPLICATE, or an in-order arrival
   with no window free while the drain owns the output) and the drain owns
-  the output register or the bank holds no egress credit.
+  the output register or the bank holds no egress credit for it.
 - Its slot write would address the slot word that the drain reads at the same
   edge. This is the tag 16 above the drained one, and holding avoids a read
   of X and a map bit cleared and set at one edge.
 - The write buffer is full.
-- It needs a window and none is free. The forced timeout has then started
-  (*Variscite-ROB interface*, section Timeout).
+- It needs a window for a gap and none is free. The forced timeout then starts
+  (*Variscite-ROB interface*, section Timeout) and is checked again in every
+  held cycle. An in-order arrival that finds no free window while the drain
+  owns the output holds without forcing.
 
-The drain releases only with an egress credit and while the write buffer is
-not full, because a release may close a window and write back its head.
-Window timers stop while the bank holds no egress credit.
+A held operand keeps two values that would otherwise go stale:
+
+- Its merged expected tag stays in a register. B1 reads the macro every
+  cycle, so after the first held cycle the macro output shows the next
+  operand's word. The register is updated when a window of the same bucket
+  closes and writes back its head. Without it a held arrival can be judged
+  against the wrong word (case M1 of *Variscite-ROB design review*).
+- Its last-allocation hint stays with it. Without it a held duplicate of a
+  tag that has just opened a window misses the hint and opens a second
+  window for its bucket (case M2).
+
+The drain and B2 share the egress credits. The drain takes its credit at the
+pick edge and has priority, so a B2 release at the same edge needs a second
+credit. The drain releases a present slot only while neither expected-tag
+write buffer is full, because the release may close a window and need an
+entry for its write-back. Window timers stop while the bank holds no egress
+credit.
+
+Drain focus. When the operand in B1 or B2 is 16 or more tags ahead of its
+window's head, the drain's round-robin pointer is loaded with that window, so
+the next pick serves it. Without this a lagging window is served once in many
+cycles and the in-order arrivals behind it hold B2 (see `Results`_).
+
+Input credits. Every take from the input buffer returns exactly one credit.
+The eight start-up credits go out one a cycle, and a take that meets one of
+them is owed and sent after them. Before this fix a take merged with a
+start-up pulse lost its credit.
 
 Tagger pipeline
 ---------------
@@ -208,16 +251,25 @@ Top
 - Ingress. Each west lane has an input register and four eight-entry queues
   (64-bit descriptor, 10-bit bucket, 12-bit tag). A queue's credit logic owes
   eight credits after reset and sends them once ``fp_link_up`` is high.
-- Crossbar. Each bank's arbiter registers the bank's credit pulse once at the
-  partition edge before it reaches the counter, because the pulse crosses a
-  long wire.
-- Egress. Each east lane has a seven-entry store behind the head register,
-  eight entries in all. The bank's release is written at the next edge, and
-  ``enq_ready`` only pops the head.
+- Crossbar. Each bank's crossbar register drives a bus stage register in the
+  channel west of the bank, which drives the bank's input pins. The bank's
+  credit pulse passes a stage flop in the channel and then the arbiter's input
+  register before it reaches the counter.
+- Egress. Each bank's output drives a bus stage register in the channel east
+  of the bank. Each east lane has a seven-entry store behind the head
+  register, eight entries in all, and the release is written at the edge
+  after the stage. ``enq_ready`` only pops the head. The egress credit pulse
+  passes a stage flop in the channel on its way back to the bank.
 - Ring. The top's node is hop 0. A last register on ring_clk drives
   ``ring_out``.
 - Resets. ``rob_sync`` in each domain, then one register for each destination
   (the top's own logic, the tagger, each bank), placed at the partition edge.
+
+The bus stages came from the first top placement, which missed by 408 ps on
+buses of about 200 um that cross three banks with repeaters only in the
+channels (``runs/place_first.rst``). They cost two cycles of cut-through
+latency and two cycles of each bank credit loop (`Latency`_, `Credit
+loops`_).
 
 Wide registers (queue entries, buffer entries) are clock-gated by
 ``rob_clock_gate``.
@@ -249,82 +301,77 @@ ring_clk  10 ns       10 ns     ring nodes, asynchronous to clk
 Floorplan
 ---------
 
-This first floorplan rests on the instance estimates. Its outlines are
-redone from the first synthesis (`Outlines from cell area`_).
-
 ::
 
-    +-----------------------------------------------------------------------+
-    |                    north strip: north port buffers                    |
-    | +------------------+  +--------+  +--------+  +--------+  +--------+  |
-    | | u_tagger         |  |u_bank0 |  |u_bank1 |  |u_bank2 |  |u_bank3 |  |
-    | | 4 lanes of logic |  |       S|  |       S|  |       S|  |       S|e |
-    | | TT TT TT TT      |  |       S|  |       S|  |       S|  |       S|g |
-    | +------------------+  |E      S|  |E      S|  |E      S|  |E      S|r |
-    |  ingress: fp input    |E      S|  |E      S|  |E      S|  |E      S|e |
-    |  registers, 16        |       S|  |       S|  |       S|  |       S|s |
-    |  queues, 4 arbiters,  |       S|  |       S|  |       S|  |       S|s |
-    |  crossbar registers   |        |  |        |  |        |  |        |  |
-    |                       +--------+  +--------+  +--------+  +--------+  |
-    |           south strip: clock root, resets, ring, scan                 |
-    +-----------------------------------------------------------------------+
+    +--------------------------------------------------------------------------+
+    |                    north strip: north port buffers                       |
+    | +-------------+    +--------+    +--------+    +--------+    +--------+    |
+    | | u_tagger    |    |u_bank0 |    |u_bank1 |    |u_bank2 |    |u_bank3 |  e |
+    | |             |    |       S|    |       S|    |       S|    |       S|  g |
+    | | TT TT TT TT |    |E      S|    |E      S|    |E      S|    |E      S|  r |
+    | +-------------+   x|  pins  |r  x|  pins  |r  x|  pins  |r  x|  pins  |r e |
+    |  ingress: fp       |E      S|    |E      S|    |E      S|    |E      S|  s |
+    |  input registers,  |       S|    |       S|    |       S|    |       S|  s |
+    |  16 queues,        |        |    |        |    |        |    |        |    |
+    |  4 arbiters        +--------+    +--------+    +--------+    +--------+    |
+    |     south strip: clock root, resets, ring, scan, release wires           |
+    +--------------------------------------------------------------------------+
      West ports beside the ingress, north ports over the tagger, east ports
      at the egress region, south ports along the bottom.
-     T tag counter macro, E expected-tag macro, S slot macro.
+     T tag counter macro, E expected-tag macro, S four slot macros,
+     x crossbar bus stage, r release bus stage.
 
-Outlines and placements
-~~~~~~~~~~~~~~~~~~~~~~~
+The floorplan step derives every outline from the synthesized netlist and
+prints it. The measured outlines, placements and die size stand in the layout
+run records (``runs/place_first.rst`` and ``runs/route_first.rst`` for the
+48-window bank). For the 64-window bank, see the run record.
 
-Coordinates are lower-left corners in the top's frame, in um.
+Bank floorplan
+~~~~~~~~~~~~~~
 
-========== ============ ============ =====================
-Instance   x            y            Size
-========== ============ ============ =====================
-die        0            0            457.920 x 228.960
-u_tagger   5.184        155.520      112.320 x 69.120
-u_bank0    127.872      8.640        62.208 x 216.000
-u_bank1    200.448      8.640        62.208 x 216.000
-u_bank2    273.024      8.640        62.208 x 216.000
-u_bank3    345.600      8.640        62.208 x 216.000
-========== ============ ============ =====================
+- The eight slot macros stand on the east edge in two stacks of four, below
+  and above a 21.6 um pin band in the middle of the height. The column sets
+  the bank's height (eight macro heights of 33.6 um plus the pin band,
+  rounded up to the 2.16 um macro grid), and the width gives 58% utilization.
+- The slot macros stand 0.27 um west of their grid position, so no M5 track
+  runs over their 24 nm pins.
+- The two expected-tag macros stand on the west edge on either side of the
+  pin band, mirrored (MY) so that their pins face the lookup logic. The slot
+  macros are not mirrored (R0), and their pins face the drain.
+- Inputs enter on the west edge and releases leave on the east edge, both in
+  the pin band. Clocks, resets, ring and scan leave on the south edge between
+  the macro columns.
 
-- The die is a 2:1 rectangle. Its height is the banks' height plus the
-  south and north strips.
-- Channels between partitions are 10.368 um, under the 12 um limit. The top
-  buffers the crossing buses there.
+Tagger floorplan
+~~~~~~~~~~~~~~~~
+
+Each lane's two counter macros form a facing pair along the south edge, the
+western one mirrored (MY), with 12.96 um between their pin edges. Pairs stand
+side by side in lane order (lane 0 at the west), and each lane's logic and
+pins stand above its pair. The macro row sets the width and the height gives
+64% utilization.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+- The banks stand in a row and set the height, and the die is twice as wide as
+  high. Channels between banks are 11.52 um, under the 12 um limit.
 - Every die edge keeps a strip of the top's rows for the port buffers. The
-  strips are 5.184 um on the west, 4.320 um on the north and 8.640 um on the
-  south (clock root, reset synchronizers, ring and scan ports). On the east the egress region
-  (50.1 um from bank 3 to the edge) holds the egress buffers beside the port
-  buffers. The tagger stands below the north strip, not against the edge.
-- Partition origins lie on a grid of 1.728 um in x and 8.640 um in y. In x
-  that is the common multiple of the site width (0.054) and the track pitches
-  of M1 to M7 (0.036, 0.048, 0.064). In y it is the common multiple of a row
-  pair (0.54, whose rails alternate VDD and VSS) and the reserved M6 track
-  period (0.192), so rows, rails and reserved tracks of a partition line up
-  with the top's.
+  strip under the bank row is 16.2 um, because the ring hops, scan chains and
+  release wires between bank pins run along it, and the other strips are
+  5.4 um. The tagger stands below the north strip, not against the edge.
+- The egress region east of bank 3 is as wide as its cells need at 50%
+  utilization. The ingress keeps to the west column below the tagger.
+- Each bank's crossbar stage is fenced in the channel west of the bank and
+  its release stage in the channel east of it, level with the bank's pin
+  band. Left free, the placer pulled them toward the arbiters and their buses
+  crowded the south strip.
+- Partition origins lie on a grid of 0.576 um in x and 0.192 um in y, so the
+  reserved M6 tracks of a partition fall on the top's own tracks.
 
-Macros in a bank (bank frame, um):
-
-================ ============= ============== ========================= ===========
-Macros           x             y              Orientation               Pins face
-================ ============= ============== ========================= ===========
-expected tag 0,1 1.08          72.36, 108.00  mirrored (MY)             east
-slot 0 to 5      52.848        1.08 + 35.64 i not mirrored (R0)         west
-================ ============= ============== ========================= ===========
-
-- The two expected-tag macros stand on the west edge, centred in height,
-  beside the lookup stage.
-- The slot macros stand in one column on the east edge beside the drain. The
-  column sets the bank's height. Six macros at a 35.64 um pitch need 213.96
-  um, which we round up to the y grid.
-- Every macro keeps 1 um of keep-out on three sides and 2 um on its pin side.
-
-In the tagger the eight macros stand in a row along the south edge
-at y = 1.08, in facing pairs, one pair a lane (lane 0 at the west). In each
-pair the western macro is mirrored (MY) and the eastern one is not, so their
-pins face each other across a 4.32 um gap. Pairs are 28.08 um apart, and each
-lane's logic stands above its pair.
+Every macro keeps a 1.08 um halo, and a 4.32 um strip beside its pin edge is
+placed at no more than 50% density, so hold buffers and later fixes find free
+sites next to the macro inputs.
 
 Pins
 ~~~~
@@ -346,7 +393,7 @@ Pins
    * - top
      - east
      - M4
-     - ``enq_*``
+     - ``enq_*``, within the banks' height
      - 272
    * - top
      - north
@@ -361,12 +408,12 @@ Pins
    * - bank
      - west
      - M4
-     - ``fp_*``, above and below the expected-tag macros
+     - ``fp_*``, in the pin band
      - 88
    * - bank
      - east
-     - M6, free tracks
-     - ``enq_*``
+     - M4
+     - ``enq_*``, in the pin band
      - 68
    * - bank
      - south
@@ -376,7 +423,7 @@ Pins
    * - tagger
      - north
      - M5
-     - ``tag_*``
+     - ``tag_*``, each lane above its pair
      - 616
    * - tagger
      - east
@@ -384,14 +431,12 @@ Pins
      - clocks, resets, ``scan_*``, ``ring_*``, above the macro row
      - 79
 
-The bank's east pins are on M6 because the slot column covers the east edge
-on M1 to M4. The densest edge is the tagger's north edge, with 616 pins on
-2,340 M5 tracks.
+The densest edge is the tagger's north edge, with 616 pins.
 
 Layers and reserved M6 tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Partitions route on M1 to M6, the top on M1 to M7. Supplies keep to the same
+- Partitions route on M2 to M6, the top on M2 to M7. Supplies keep to the same
   layers.
 - In every partition, every third M6 track (track index 0, 3, 6 and so on
   from the first track at y = 0.016 um, so every 0.192 um) stays free of
@@ -408,23 +453,27 @@ Power grid
 Layer      Level        Use
 ========== ============ ======================================================
 M1, M2     every level  rails along the rows
-M5         every level  vertical straps, 0.12 um, each net every 4.32 um,
-                        also crossing the macros' M4 supply bars
-M6         partitions   horizontal bands of 32 nm wires on the free tracks
-                        only, two wires for each three tracks. A band spans four
-                        track triples (eight wires, 0.768 um). One VDD and one
-                        VSS band every 8.64 um. Supply pins.
-M6         top          horizontal straps outside the partitions
-M7         top          vertical straps over the whole die, 0.544 um, each net
-                        every 10.752 um. Supply pins.
+M5         every level  vertical straps, 0.12 um, a VDD and VSS pair every
+                        5.4 um, also joining the macros' M4 supply pins
+M6         partitions   minimum-width wires on the free tracks only. VDD takes
+                        the four free tracks of two track triples and VSS the
+                        next four, and the set repeats every 28 triples
+                        (16.128 um). Supply pins.
+M6         top          horizontal straps outside the partitions, 0.288 um,
+                        a pair every 5.4 um
+M7         top          vertical straps over the whole die, 0.544 um, a pair
+                        every 10.8 um. Supply pins.
 ========== ============ ======================================================
 
 A stock 0.288 um M6 strap would cover one or two reserved tracks, so the
-partition straps are built from minimum-width wires. A band of eight such
-wires has about the metal of one stock strap. Each partition is fed through
-its M6 supply pins by the top's M7 straps. Sign-off feeds the top at points
-on the M7 straps where the chip's M8 grid lands. We assume an M8 pitch of
-21.6 um until the chip gives its own.
+partition wires are drawn at minimum width on the free tracks. Each crossing
+of such a wire with an M5 strap of its net has one VIA56 cut, west of the
+strap centre on the first free track of a triple and east of it on the
+second, because cuts on neighbouring tracks break the V5 spacing. The top's
+VIA67 cuts down to the partition pins are staggered by half a cut pitch for
+the same reason one layer up. Sign-off feeds the top at points on the M7
+straps where the chip's M8 grid lands. We assume an M8 pitch of 21.6 um until
+the chip gives its own.
 
 The static IR drop limit of 3% per rail is shared out because the drops of
 the levels add.
@@ -432,9 +481,9 @@ the levels add.
 =============== ======== ================ ========== =================
 Level           Share    At 0.70 V (TT)   Macros     Macro power
 =============== ======== ================ ========== =================
-each bank       2.0%     14 mV            8          24 mW
+each bank       2.0%     14 mV            10         30 mW
 tagger          2.0%     14 mV            8          24 mW
-top             1.0%     7 mV             none       carries all 120 mW
+top             1.0%     7 mV             none       carries all 144 mW
 =============== ======== ================ ========== =================
 
 Every macro is taken at 3 mW. The logic's share comes from the workload run.
@@ -446,9 +495,10 @@ Clock tree
   drives each partition's clk pin and the top's own flop groups.
 - Skew is at most 60 ps inside a partition and 120 ps across the hierarchy,
   measured by our own flat timing script.
-- Macro clock pins hang on the register tree, not on a separate macro tree,
-  so the macros are clocked with the flops that drive them and their hold
-  margin does not suffer.
+- Macro clock pins hang on the register tree one level above the nearest
+  leaf, not on a separate macro tree. The macros are then clocked about one
+  buffer ahead of the flops around them, which eases the hold on their
+  inputs.
 - ring_clk has its own small tree from its port on the south edge.
 
 Scan and test
@@ -458,18 +508,18 @@ Chains never mix clk and ring_clk, and no chain is longer than 1,000 flops.
 Each level has its own chains, and the flow swaps flops and stitches chains
 after the floorplan.
 
-======== ========== ============== ================== ==============================
-Level    Chains     clk, ring_clk  Top scan bits      clk flops (estimate) a chain
-======== ========== ============== ================== ==============================
-top own  20         19, 1          19:0               about 760
-bank     10 each    9, 1           29:20 to 59:50     about 520
-tagger   6          5, 1           65:60              about 670
-======== ========== ============== ================== ==============================
+======== ========== ============== ================== ============================
+Level    Chains     clk, ring_clk  Top scan bits      Registers a clk chain
+======== ========== ============== ================== ============================
+top own  20         19, 1          19:0               about 810
+bank     10 each    9, 1           29:20 to 59:50     about 730
+tagger   6          5, 1           65:60              about 690
+======== ========== ============== ================== ============================
 
-The flop estimates come from the word maps and the register lists above (top
-about 14,500, bank 4,700, tagger 3,350). The tagger has five clk chains
-because its 1,024 valid flops and eight write buffers would put about 1,120
-flops on each of three chains, over the limit.
+The last column divides the registers after synthesis (`Levels and
+instances`_, bank at 64 windows) over the clk chains. The tagger needs five
+clk chains, because its registers would put about 1,140 flops on each of
+three.
 
 Our own short scripts cover what the sign-off command does not:
 
@@ -479,8 +529,11 @@ Our own short scripts cover what the sign-off command does not:
 - SLVT share (at most 35% of cells) and hold-cell area (under 7% of cell area)
   at each level,
 - a floorplan check in CI of utilization, keep-outs, pin sides, macro
-  orientation, chains, routing layers and supply wires against the reserved
-  tracks.
+  orientation, chains, routing layers, and signal and supply wires against
+  the reserved tracks.
+
+Bench runs
+~~~~~~~~~~
 
 The self-checking top-level testbench has these runs, each ending with a
 pass or fail line.
@@ -498,7 +551,7 @@ Run                     Covers
                         timeout periods with a gap pending
 ``+test=bank_hazards``  one bucket every cycle, write-back and cut-through on
                         one macro, park and drain on one window, slot-word
-                        conflict
+                        conflict, held operands (cases M1 and M2)
 ``+test=full_table``    every window open, forced timeout
 ``+test=tagger``        neighbouring buckets back to back, one bucket every
                         cycle, tag latency, four-state
@@ -512,39 +565,144 @@ Run                     Covers
 ``+test=random``        random mix of all traffic with random ``enq_ready``
 ======================= ====================================================
 
+Results
+~~~~~~~
+
+================================= =================== =========================== =====================
+Figure                            Limit               Measured                    Run
+================================= =================== =========================== =====================
+descriptors_per_kcycle            at least 3,960      4,000                       ``+test=workload``
+tag_latency_cycles                at most 8           2                           ``+test=workload``
+cut_through_cycles                at most 10 (idle)   8 idle, 10 worst under load ``+test=workload``
+reorder_descriptors_per_kcycle    none set            3,088                       ``+test=reorder``
+================================= =================== =========================== =====================
+
+Reordered traffic is a listed miss. About 94% of reordered descriptors go
+through a window, so the drain carries almost every release and falls behind
+on some windows. In-order arrivals then land 17 to 25 tags ahead of a lagging
+window's head, which the distance rule calls AHEAD, and B2 holds because the
+drain owns the output. Drain focus raises the run to about 3,644 on a copy of
+the RTL (``runs/reorder.rst``). Full rate needs a window reach of 24 to 32
+tags, which means more slot memory per window, and we leave it open.
+
+The same cause leaves a weakness. An in-order descriptor 16 or more tags
+ahead of a lagging head is released AHEAD whenever the drain does not own the
+output, although it is in order for its bucket. No run has shown it.
+
+Mutants
+~~~~~~~
+
+The mutant runs leave these survivors. The first four cannot be seen at the
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Mutant
+     - Level
+     - Why it survives
+   * - timer keeps counting after expiry
+     - bank
+     - The timer then feeds only the forced timeout's pick, which waits until
+       no window is expired.
+   * - B2's window-hit flag stuck at 1
+     - bank
+     - Redundant with the one-hot match.
+   * - write-buffer issue pointer
+     - bank, tagger
+     - The order in which pending writes reach the memory is free and not
+       visible.
+   * - ring acknowledge hold inverted
+     - tagger
+     - The core repeats the access. Reads have no side effects, and a repeated
+       write stores the same value.
+   * - double drain grant in one pointer position
+     - bank
+     - Visible, no test yet.
+   * - register address aliasing (0x89 answered as FORCED)
+     - bank
+     - Visible, no test yet.
+   * - timer counting while the head is present
+     - bank
+     - Visible, no test yet.
+   * - ring node raising a new request before the handshake closed
+     - tagger
+     - Visible, no test yet.
+   * - two write-buffer mutants
+     - tagger
+     - Visible, no test yet.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
 Ordering across the windows and the credit links is the main job of the
-block, so it is model-checked in Murphi (``make model``).
+block, so it is model-checked in Murphi. ``make model`` runs four checks at
+two threads in about 395 s. It is not part of CI.
 
-- ``model/messages.m`` follows descriptors through tagger, queues, input
-  buffer, windows and egress, with their credits. It has one bank, three
-  buckets, two windows, two lanes, depth one everywhere, eight tags and two
-  slots a window. It leaves out the bank's pipeline timing, the write buffer and timer
-  values (a timeout may fire at any step in which it could). It checks one
-  window per bucket, parked descriptors in their bucket's window, credit
-  conservation, order and deadlock.
-- ``model/bank_pipeline.m`` steps B1, B2 and the drain cycle by cycle with the
-  write buffer, the holds and the bypasses stated above, at two buckets in one
-  word and two windows.
+- ``model/messages.m`` follows descriptors through tagger, queues, windows
+  and egress, with their credits, at two buckets, two lanes, queue and egress
+  depth one, eight tags, two slots a window, three tags a bucket, one copied
+  and one lost descriptor. It checks one window per bucket, parked
+  descriptors in their bucket's window, credit conservation, order and
+  deadlock.
+- ``model/bank_pipeline.m`` steps B1, B2, the drain and the write buffer cycle
+  by cycle at two buckets in one word, two slots a window, eight tags, a
+  timeout of 2 and two input and two egress credits.
 
-Their results and counterexamples are recorded in runs/ when they have run.
+=================================== =========== ============ ========
+Check                               Windows     States       Time
+=================================== =========== ============ ========
+``messages.m``                      1           2,917,731    58 s
+``messages.m``                      2           4,513,880    140 s
+``bank_pipeline.m``                 2           4,335,616    153 s
+``bank_pipeline.m`` (one egress     1           1,803,574    25 s
+credit)
+=================================== =========== ============ ========
+
+Every check ends with "No error found". The pipeline model first found two
+counterexamples in the rules as written, a stale expected tag and a second
+window for one bucket while B2 holds. Both are fixed and listed as M1 and M2
+in *Variscite-ROB design review*. The model keeps B2's word current by
+reading it again in every held cycle, while the RTL keeps the merged value in
+a register. Both keep the value that B2 judges against current.
+
+The models take these decisions where the rules left a choice:
+
+- B2 sees the map after the drain's clear at the same edge.
+- The drain has priority for the egress credit.
+- The forced timeout is checked again in every held cycle.
+- In the write buffer, a new write never joins an entry issued at the same
+  edge, entries issue oldest first, and a word's valid flop is set when the
+  word is issued.
+
+The models leave out the following, so these parts rest on the bench.
+
+- ``messages.m`` leaves out the bank pipeline, the write buffer, the input
+  credits and timer values (a timeout may fire at any step in which it could),
+  and has one bank.
+- ``bank_pipeline.m`` leaves out the top, a second expected-tag word (so the
+  write buffer never fills), the round-robin pointer, the counters, the ring
+  and tag wrap. It uses a span of 2 slots in a tag space of 8, against 16 and
+  4,096 on chip.
+- No model property checks the reordered throughput (review case S4), the
+  forced timeout's latency or the timer pause (R7).
 
 ECO readiness
 -------------
 
 The next stepping raises hold uncertainty to 10 ps and cuts max transition on
 data nets to 90 ps. The ECO may add or resize at most 3% of a level's
-instances (about 1,800 in a bank, 750 in the tagger and 1,050 at the top),
-and may move no existing cell more than two rows. RTL, clock tree, macros,
-pins and grid stay frozen. The base layout prepares for it:
+instances (about 1,250 in a bank, 470 in the tagger and 970 at the top, from
+the cells after synthesis), and may move no existing cell more than two rows.
+RTL, clock tree, macros, pins and grid stay frozen. The base layout prepares
+for it:
 
-- hold is repaired against a 10 ps uncertainty already, so the ECO finds
-  little to add,
-- slew is repaired with margin on data nets,
-- free sites are left near the hold-critical endpoints (macro inputs, scan
-  paths), which the utilization targets below allow,
+- hold is repaired with a 15 ps margin at every repair stage, which covers
+  the later 10 ps,
+- slew is repaired with a 25% margin on data nets,
+- the strips beside the macro pin edges leave free sites near the
+  hold-critical macro inputs,
 - hold repair may use the HB delay cells, which give more delay for their area
   than buffers.
 
@@ -562,10 +720,12 @@ Edge    Cut-through                                   Level
 1       fp input register                             top
 2       queue entry                                   top
 3       crossbar register                             top
-4       bank input register                           bank
-5       expected-tag read address, match register     bank
-6       bank output register                          bank
-7       egress head register, ``enq_valid`` at port   top
+4       bus stage in the channel                      top
+5       bank input register                           bank
+6       expected-tag read address, match register     bank
+7       bank output register                          bank
+8       bus stage in the channel                      top
+9       egress head register, ``enq_valid`` at port   top
 ======= ============================================= ==========
 
 ======= ============================================= ==========
@@ -577,16 +737,18 @@ Edge    Tag                                           Level
 ======= ============================================= ==========
 
 Against the limits in *Variscite-ROB interface*, section Latency, the
-cut-through leaves 4 cycles and the tag 6 for registers that the chip may
+cut-through leaves 2 cycles and the tag 6 for registers that the chip may
 add. An in-order arrival that parks because the drain owns the output
-reaches the port at edge 9 at the earliest.
+reaches the port at edge 11 at the earliest, which matches the worst case
+seen under load (`Results`_).
 
 Credit loops
 ~~~~~~~~~~~~
 
 A link sustains one transfer a cycle when its credits cover its round trip.
 Every credit pulse leaves a flop and is registered once more before the
-counter that uses it.
+counter that uses it. Between the top and a bank the pulse also passes a
+stage flop in the channel.
 
 .. list-table::
    :header-rows: 1
@@ -605,24 +767,24 @@ counter that uses it.
      - 8
      - 3
    * - bank input buffer
-     - crossbar register at edge 1, bank input register at edge 2, leaves the
-       buffer at edge 3, ``fp_credit`` in cycle 3, top input register at edge
-       4, counter at edge 5.
-     - 5
+     - crossbar register at edge 1, bus stage at edge 2, bank input register
+       at edge 3, leaves the buffer at edge 4, ``fp_credit`` in cycle 4,
+       stage flop at edge 5, arbiter's input register at edge 6, counter at
+       edge 7.
+     - 7
      - 8
-     - 3
+     - 1
    * - egress buffer
-     - bank output register at edge 1, egress at edge 2, taken at edge 3,
-       ``enq_credit`` in cycle 3, bank input register at edge 4, counter at
-       edge 5.
-     - 5
+     - bank output register at edge 1, bus stage at edge 2, egress at edge 3,
+       taken at edge 4, ``enq_credit`` in cycle 4, stage flop at edge 5, bank
+       input register at edge 6, counter at edge 7.
+     - 7
      - 8
-     - 3
+     - 1
 
-Each spare cycle allows one more register on the link (a repeater register in
-a channel, say) without losing throughput. Under the even workload each
-queue is served every fourth cycle on average, and its eight entries absorb
-the round-robin's bursts.
+The spare cycle allows one more register on a bank link without losing
+throughput. Under the even workload each queue is served every fourth cycle
+on average, and its eight entries absorb the round-robin's bursts.
 
 Macro timing
 ~~~~~~~~~~~~
@@ -654,84 +816,222 @@ Hold at macro inputs
 ~~~~~~~~~~~~~~~~~~~~
 
 A macro has 144 timed inputs (two 7-bit addresses, two enables, 64 data and
-64 mask bits), so a bank and the tagger each have 1,152. Each needs 55 ps of
-hold, plus 10 ps of uncertainty in the repair target. The 7% limit on
-hold-cell area allows about 410 um2 in a bank (0.36 um2 an input) and about
-200 um2 in the tagger (0.17 um2 an input, which is 2.4 ``BUFx2`` or 3
-``HB1xp67``). Five ``BUFx2`` an input would take about 15% of the tagger's
-cell area. The tagger is the tight case, and the hold repair run of
-``rob_tagger`` measures it. These are estimates from the outline derivation
-below.
+64 mask bits), so a bank has 1,440 and the tagger 1,152. Each needs 55 ps of
+hold, plus the uncertainty and the 15 ps repair margin. Plain ``BUFx2`` would
+take about five cells an input, far over the 7% limit on hold-cell area in
+the tagger, which has the most macro inputs for its logic. The HB delay cells
+and the macro clocks one level ahead of the register leaves bring it under
+the limit. The delay-cell area of each level is in *Variscite-ROB design
+review* (R11) and rests on the typical-only view, so it is an estimate.
+
+At the top most delay cells sit on scan shift paths, where the deep tree and
+the derates separate neighbours in a chain (``runs/route_first.rst``). A chain
+order that follows the clock leaves would remove most of them, and it is not
+yet done.
 
 M6 track use
 ~~~~~~~~~~~~
 
-A bank is 216 um high, so 1,125 reserved tracks cross it. A crossbar bus
-needs 88 wires (87 forward, one credit back) and an egress bus 68.
+A crossbar bus needs 88 wires (87 forward, one credit back) and an egress bus
+68. The buses cross the banks on the reserved tracks, one every 0.192 um of a
+bank's height.
 
-======== ================= ============= ======= ===========
-Bank     Crossbar buses to Egress buses  Wires   Share
-                           from
-======== ================= ============= ======= ===========
+======== ================= ============= ======= =========================
+Bank     Crossbar buses to Egress buses  Wires   Share at 216 um (1,125
+                           from                  tracks)
+======== ================= ============= ======= =========================
 bank 0   1, 2, 3           none          264     23%
 bank 1   2, 3              0             244     22%
 bank 2   3                 0, 1          224     20%
 bank 3   none              0, 1, 2       204     18%
-======== ================= ============= ======= ===========
+======== ================= ============= ======= =========================
 
-The rest of the reserved tracks is left to the chip's pipe buses.
+The 64-window bank is taller than 216 um (six slot macros), so its shares are
+lower. The rest of the reserved tracks is left to the chip's pipe buses.
 
 Outlines from cell area
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-This derivation rests on the instance estimates and is to be replaced by the
-measured synthesis figures. Utilization is the standard-cell area after the
-scan-flop swap divided by the core area less the macros and their keep-outs.
-We take a scan flop (``SDFHx1``) at 0.3645 um2 and the mean of every other
-cell at 0.075 um2. A macro with its keep-out takes 11.36 x 35.6 = 404.4 um2.
+The floorplan step takes the synthesized cell area, with every flop counted
+as a scan flop, adds the macro area and divides the sum by the level's
+utilization target. That gives the core area, from which each outline
+follows.
 
-=============================== =================== ==================== ==============
-Quantity                        Bank                Tagger               Top own
-=============================== =================== ==================== ==============
-instances (estimate)            60,000              25,000               35,000
-flops (estimate)                4,700               3,350                14,500
-flop area                       1,713 um2           1,221 um2            5,285 um2
-other cells                     55,300              21,650               20,500
-other area                      4,148 um2           1,624 um2            1,538 um2
-cell area                       5,861 um2           2,845 um2            6,823 um2
-utilization target              58%                 64%                  none
-placeable area needed           10,105 um2          4,445 um2
-macro area with keep-out        3,235 um2           3,235 um2
-core area needed                13,340 um2          7,680 um2
-outline                         62.208 x 216.000    112.320 x 69.120     457.920 x 228.960
-utilization at the outline      57.4%               62.8%                16% of the free area
-=============================== =================== ==================== ==============
+=========== ============ =================================================
+Level       Utilization  Outline
+=========== ============ =================================================
+bank        58%          height from the slot column and pin band, width
+                         from the core area
+tagger      64%          width from the four macro pairs, height from the
+                         core area
+top         none         height from the bank row and the strips, width
+                         twice the height
+=========== ============ =================================================
 
-- The bank's height comes from its slot column and its width from the area.
-- The tagger's height is eight steps of the y grid, which leaves about 33 um of
-  rows above the macro row for the lanes' logic. Its width comes from the area
-  and exceeds the 91 um that the macro row needs.
-- The top's size follows from the partitions, the channels and the 2:1 shape.
-  Its own cells are mostly the 11,008 queue flops in the ingress.
-- Taps, clock tree, hold and timing repair add area after the floorplan, and
-  the utilization targets leave room for them.
-
-Measured sizes
-~~~~~~~~~~~~~~
-
-================================ ================= ================= =================
-Figure                           Bank              Tagger            Top own
-================================ ================= ================= =================
-instances after synthesis        not yet measured  not yet measured  not yet measured
-flops                            not yet measured  not yet measured  not yet measured
-cell area after scan swap        not yet measured  not yet measured  not yet measured
-utilization at the floorplan     not yet measured  not yet measured  not yet measured
-outline                          not yet measured  not yet measured  not yet measured
-================================ ================= ================= =================
+Taps, clock tree, hold and timing repair add area after the floorplan, and
+the utilization targets leave room for them. The resulting outlines and the
+utilization after routing are taken from the layout run. For the 64-window
+bank, see the run record.
 
 Port budgets
 ------------
 
-The port budgets of the partitions follow from the top's budgets, the
-floorplan and the registers on both sides of every partition edge. They are
-kept in the port budgets document written with the constraints.
+Every path across a partition edge is timed in two halves. The partition's
+own constraints say when its inputs arrive and when its outputs must leave,
+and the top times its half against the partition's Liberty view. Both halves
+count from the mean clock arrival at the registers, the same reference as the
+top's port budgets, so the two halves add up to one clock period.
+
+Every partition input goes straight into a register and every output leaves a
+register, so each half of a crossing holds one launch or one capture and a
+wire. The top's end of a crossing is one of its own registers or one of its
+port buffers, and the budget follows from which one it is.
+
+Bank crossings
+~~~~~~~~~~~~~~
+
+Descriptors reach a bank pin from the top's bus stage, and releases leave the
+bank's output register for the release stage. The credit pulses in both
+directions and the bank's reset register take the same budget. We give the
+top 550 ps of the 851 ps cycle and the bank 301 ps, in both directions.
+
+We set the split before the bus stages, when the crossbar and egress registers
+drove the bank pins over up to about 350 um at the top. The estimates below
+are for that case, at the slow corner from the cells and the platform's M6
+wire values (11.9 ohm/um and 0.176 fF/um, about 130 ps for 350 um with three
+repeaters). Setup uncertainty (25 ps) counts on the capturing side, and the
+used time includes the 5% derate. With the stages in the channel beside the
+bank the top's wire is now short, and we kept the split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 46 10 10 12
+
+   * - Direction
+     - Side
+     - What the side holds
+     - Used (ps)
+     - Budget (ps)
+     - Left (ps)
+   * - into a bank
+     - top
+     - clock to output with the inverter behind QN (95), 350 um of wire (130)
+     - 236
+     - 550
+     - 314
+   * - into a bank
+     - bank
+     - port buffer and wire (40), setup (25), uncertainty (25)
+     - 95
+     - 301
+     - 206
+   * - out of a bank
+     - bank
+     - clock to output with the inverter behind QN (95), port buffer and wire
+       (40)
+     - 142
+     - 301
+     - 159
+   * - out of a bank
+     - top
+     - 350 um of wire (130), setup (25), uncertainty (25)
+     - 189
+     - 550
+     - 361
+
+The top keeps the larger share, because its wires run through channels and
+over the banks and because up to 120 ps of clock skew is allowed across the
+hierarchy.
+
+Tagger and scan ports
+~~~~~~~~~~~~~~~~~~~~~
+
+The tagger's request and response pins connect through the north strip to the
+top's ports. The top keeps 100 ps between a port and a partition pin for its
+port buffer and a wire of up to about 60 um.
+
+- A request reaches the top's port at 340 ps, so it reaches the tagger pin at
+  440 ps.
+- A response must be at the top's port at 385 ps, so it must leave the tagger
+  pin by 285 ps (output delay 566 ps).
+
+The tagger's response register also feeds its own write buffer, and layout
+must split that net to keep the output path inside 285 ps.
+
+The scan ports of the partitions are wired straight to the top's scan ports,
+which get half of their clock period outside the block (425 ps for the clk
+chains in functional mode, 5 ns otherwise). The same 100 ps rule gives the
+partitions 525 ps in functional mode and 5.1 ns in shift mode.
+
+Ring and hold
+~~~~~~~~~~~~~
+
+The ring runs at 10 ns on ring_clk and every node is one register stage, so
+two neighbouring nodes share the cycle. The top keeps 200 ps for the wire
+between them. A partition's ring outputs must leave by 4.9 ns and its ring
+inputs arrive at 5.1 ns, which gives input and output delays of 5.1 ns. The
+ring reset register of each partition takes the same input budget.
+
+Every partition input and output has a minimum delay of 0 ps, so each
+partition meets hold at its own pins without counting on the top's launch
+delay. This costs a few hold buffers at the partition inputs and leaves the
+top free to place its registers close to the partition edge.
+
+Summary
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 24 15 15
+
+   * - Partition
+     - Pins
+     - Top's end
+     - Input delay (ps)
+     - Output delay (ps)
+   * - rob_bank
+     - ``fp_valid``, ``fp_desc``, ``fp_bucket``, ``fp_tag``
+     - crossbar bus stage
+     - 550
+     -
+   * - rob_bank
+     - ``enq_credit``, ``rst_n``
+     - egress credit stage, reset register
+     - 550
+     -
+   * - rob_bank
+     - ``enq_valid``, ``enq_desc``, ``enq_status``, ``fp_credit``
+     - release bus stage, input credit stage
+     -
+     - 550
+   * - rob_tagger
+     - ``tag_req_valid``, ``tag_req_key``
+     - port buffer
+     - 440
+     -
+   * - rob_tagger
+     - ``tag_rsp_valid``, ``tag_rsp_bucket``, ``tag_rsp_tag``
+     - port buffer
+     -
+     - 566
+   * - rob_tagger
+     - ``rst_n``
+     - reset register
+     - 550
+     -
+   * - both
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_rst_n``,
+       ``ring_out_valid``, ``ring_out_data``
+     - ring node, ring reset register
+     - 5,100
+     - 5,100
+   * - both
+     - ``scan_in``, ``scan_out`` of the clk chains
+     - port buffer
+     - 525 (func), 5,100 (shift)
+     - 525 (func), 5,100 (shift)
+   * - both
+     - ``scan_in``, ``scan_out`` of the ring_clk chain
+     - port buffer
+     - 5,100
+     - 5,100
