@@ -322,9 +322,11 @@ module rob_word_buffer #(
       end
     end
     for (int i = 1; i >= 0; i--) begin
-      if (stage_valid[i] && stage_word[i] == merge_word) begin
-        merge_hit[stage_field[i]] = 1'b1;
-        merge_value[12*stage_field[i] +: 12] = stage_value[i];
+      for (int f = 0; f < 4; f++) begin
+        if (stage_valid[i] && stage_word[i] == merge_word && stage_field[i] == 2'(f)) begin
+          merge_hit[f] = 1'b1;
+          merge_value[f*12 +: 12] = stage_value[i];
+        end
       end
     end
   end
