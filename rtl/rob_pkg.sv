@@ -8,7 +8,7 @@ package rob_pkg;
   localparam int TAG_BITS = 12;
   localparam int KEY_BITS = 128;
   localparam int STATUS_BITS = 2;
-  localparam int WINDOWS = 48;             // active windows per bank, 16 to 64 in steps of 8
+  localparam int WINDOWS = 64;             // active windows per bank, 16 to 64 in steps of 8
   localparam int SLOTS = 16;               // slots per window
   localparam int QUEUE_DEPTH = 8;          // each ingress queue, one per lane and bank
   localparam int BANK_INPUT_DEPTH = 8;

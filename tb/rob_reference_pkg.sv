@@ -5,7 +5,7 @@ package rob_reference_pkg;
   localparam int BUCKETS = 1024;          // per lane
   localparam int ALL_BUCKETS = 4096;      // {lane, bucket}
   localparam int TAG_RANGE = 4096;
-  localparam int WINDOWS = 48;
+  localparam int WINDOWS = 64;
   localparam int QUEUE_DEPTH = 8;
   localparam int EGRESS_DEPTH = 8;
   localparam int TIMEOUT_DEFAULT = 1024;

@@ -142,6 +142,8 @@ module rob_bank #(
   logic [WINDOWS-1:0]     win_last;         // head slot is the only one parked
   logic [WINDOWS-1:0]     win_counting;
   logic [WINDOWS-1:0]     win_reached;      // timer at TIMEOUT - 1 or more
+  logic [WINDOWS-1:0]     win_released_q;   // released at the last edge, timer still to clear
+  logic [15:0]            win_timer [WINDOWS];
 
   logic [15:0]            timeout_limit;
   logic [CREDIT_BITS-1:0] credits_q;
@@ -156,7 +158,8 @@ module rob_bank #(
       win_head_next[w] = win_head_q[w] + 1'b1;
       win_last[w] = ((win_map_q[w] & ~(SLOTS'(1) << win_head_q[w][3:0])) == '0);
       win_counting[w] = win_valid_q[w] && !win_present[w] && credit_held && !win_expired[w];
-      win_reached[w] = (win_timer_q[w] >= timeout_limit);
+      win_timer[w] = win_released_q[w] ? '0 : win_timer_q[w];
+      win_reached[w] = (win_timer[w] >= timeout_limit);
     end
   end
 
@@ -259,15 +262,21 @@ module rob_bank #(
   logic [TAG_BITS-1:0]    drain_writeback_value;
   logic                   drain_owns_q;         // output register takes slot data this cycle
   logic [WINDOWS-1:0]     park_local;           // B2 parks into the window at the coming edge
+  logic                   focus_valid;          // next pick starts at the focus window
+  logic [WINDOWS-1:0]     b2_onehot;            // B2's hinted window
+  logic                   b2_drain_takes;       // drain advances the hinted window at the coming edge
+  logic [WINDOWS-1:0]     focus_onehot;
 
   // A release may empty its window, whose write-back needs a buffer entry.
   assign drain_release_allowed = credit_held && !wb_full[0] && !wb_full[1];
 
   // A window is ready when its head slot is parked and a release is allowed, or
   // when it has expired. Both cases are picked apart, so that the allowance,
-  // which waits for the write buffers, only selects the grant.
-  assign drain_ready = win_valid_q & (win_present | win_expired);
-  assign drain_ready_skip = win_valid_q & ~win_present & win_expired;
+  // which waits for the write buffers, only selects the grant. A forced window
+  // is picked from its flag, a cycle after the force, to keep the force
+  // register off the pick.
+  assign drain_ready = win_valid_q & (win_present | win_expired_q);
+  assign drain_ready_skip = win_valid_q & ~win_present & win_expired_q;
 
   rob_bank_arbiter #(
     .REQUESTS (WINDOWS)
@@ -277,8 +286,12 @@ module rob_bank #(
     .request          (drain_ready),
     .request_fallback (drain_ready_skip),
     .fallback         (!drain_release_allowed),
+    .focus_valid      (focus_valid),
+    .focus            (focus_onehot),
     .grant            (drain_grant),
-    .grant_main       (drain_grant_main)
+    .grant_main       (drain_grant_main),
+    .probe            (b2_onehot),
+    .probe_granted    (b2_drain_takes)
   );
 
   // A skip never picks a parked head, so a release can only be the main pick.
@@ -347,7 +360,6 @@ module rob_bank #(
   logic [TAG_BITS-1:0]    b2_tag;
   logic [DESC_BITS-1:0]   b2_desc;
   logic                   b2_hit;
-  logic [WINDOWS-1:0]     b2_onehot;
   logic [INDEX_BITS-1:0]  b2_index;
   logic [TAG_BITS-1:0]    b2_head;
   logic                   slot_taken;
@@ -360,7 +372,6 @@ module rob_bank #(
   logic [TAG_BITS-1:0]    b2_expected;
   logic                   hinted_frees;
   logic [TAG_BITS-1:0]    hinted_head_next;
-  logic                   b2_drain_takes;       // drain advances the hinted window at the coming edge
   logic                   b2_present;           // head slot of the hinted window is parked
   logic                   b2_park;
 
@@ -504,7 +515,6 @@ module rob_bank #(
   logic [STATUS_BITS-1:0] window_status;
 
   assign b2_window = b2_hit && |(b2_onehot & win_valid_q);
-  assign b2_drain_takes = |(drain_grant & b2_onehot);
   assign b2_present = |(b2_onehot & win_present);
 
   assign distance_stay = b2_tag - b2_head;
@@ -546,6 +556,16 @@ module rob_bank #(
   assign window_release = b2_drain_takes ? advance_release : stay_release;
   assign window_status = b2_drain_takes ? advance_status : stay_status;
 
+  // DRAIN FOCUS
+  // An operand 16 or more tags ahead of its window head holds B2 until the
+  // drain has moved that head. The arbiter's next pick therefore starts at that
+  // window, so the hold does not last whole round-robin passes. The flag comes
+  // from B2's registers and loads only the arbiter's pointer, off the grant
+  // path. B1's operand is left out, because its hinted head is found too late
+  // in the cycle.
+  assign focus_valid = b2_valid && b2_window && !distance_stay[11] && !stay_near;
+  assign focus_onehot = b2_onehot;
+
   // B2: EXPECTED TAG
   // The macro data arrives late in the cycle, while every other source of the
   // expected tag is a register. The two distances are classified apart and
@@ -554,13 +574,11 @@ module rob_bank #(
   logic [63:0]            expected_word;
   logic [1:0]             field;
   logic                   last_cut_through_q;
-  logic [BUCKET_BITS-1:0] last_cut_through_bucket_q;
   logic [TAG_BITS-1:0]    last_cut_through_value_q;
   logic                   last_writeback_q;
-  logic [BUCKET_BITS-1:0] last_writeback_bucket_q;
   logic [TAG_BITS-1:0]    last_writeback_value_q;
-  logic                   cut_through_hit;
-  logic                   writeback_hit;
+  logic                   cut_through_hit_q;    // last edge's writes were for this operand's bucket
+  logic                   writeback_hit_q;
   logic                   early_known;          // expected tag found without the macro
   logic [TAG_BITS-1:0]    early_expected;
   logic [TAG_BITS-1:0]    macro_expected;
@@ -572,17 +590,15 @@ module rob_bank #(
 
   assign expected_word = b2_bucket[9] ? expected_read_data[1] : expected_read_data[0];
   assign field = b2_bucket[1:0];
-  assign cut_through_hit = last_cut_through_q && (last_cut_through_bucket_q == b2_bucket);
-  assign writeback_hit = last_writeback_q && (last_writeback_bucket_q == b2_bucket);
 
   always_comb begin
     early_known = 1'b1;
     early_expected = '0;
     if (b2_saved_q) begin
       early_expected = b2_expected_saved_q;
-    end else if (cut_through_hit) begin
+    end else if (cut_through_hit_q) begin
       early_expected = last_cut_through_value_q;
-    end else if (writeback_hit) begin
+    end else if (writeback_hit_q) begin
       early_expected = last_writeback_value_q;
     end else if (b2_pending_hit_q) begin
       early_expected = b2_pending_value_q;
@@ -623,7 +639,6 @@ module rob_bank #(
   logic                   wb_full_b2;
   logic                   allocate_candidate;
 
-  assign any_free = |allocate_onehot;
   assign any_expired = |(win_valid_q & win_expired);
   assign allocate_index = encode(allocate_onehot);
   assign wb_full_b2 = b2_bucket[9] ? wb_full[1] : wb_full[0];
@@ -678,21 +693,34 @@ module rob_bank #(
   // FREE WINDOW
   // The next allocation target is picked a cycle ahead so that its one-hot
   // select comes from a register. A window that frees joins a cycle later.
-  logic [WINDOWS-1:0] allocate_onehot_q;
+  // Both candidates are kept, and the late allocation decision loads only the
+  // flop that chooses between them.
+  logic [WINDOWS-1:0] free_after_allocation_q;
+  logic [WINDOWS-1:0] free_without_allocation_q;
+  logic               any_free_after_q;
+  logic               any_free_without_q;
+  logic               allocated_last_q;
   logic [WINDOWS-1:0] free_after_allocation;
   logic [WINDOWS-1:0] free_without_allocation;
 
   assign free_without_allocation = lowest(~win_valid_q);
-  assign free_after_allocation = lowest(~win_valid_q & ~allocate_onehot_q);
-  assign allocate_onehot = allocate_onehot_q;
+  assign free_after_allocation = lowest(~win_valid_q & ~allocate_onehot);
+  assign allocate_onehot = allocated_last_q ? free_after_allocation_q : free_without_allocation_q;
+  assign any_free = allocated_last_q ? any_free_after_q : any_free_without_q;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      allocate_onehot_q <= WINDOWS'(1);
-    end else if (b2_allocate) begin
-      allocate_onehot_q <= free_after_allocation;
+      allocated_last_q <= 1'b0;
+      free_after_allocation_q <= '0;
+      free_without_allocation_q <= WINDOWS'(1);
+      any_free_after_q <= 1'b0;
+      any_free_without_q <= 1'b1;
     end else begin
-      allocate_onehot_q <= free_without_allocation;
+      allocated_last_q <= b2_allocate;
+      free_after_allocation_q <= free_after_allocation;
+      free_without_allocation_q <= free_without_allocation;
+      any_free_after_q <= |free_after_allocation;
+      any_free_without_q <= |free_without_allocation;
     end
   end
 
@@ -704,14 +732,15 @@ module rob_bank #(
   ) u_oldest (
     .clk     (clk),
     .reset_n (reset_side_q),
-    .timer   (win_timer_q),
+    .timer   (win_timer),
     .oldest  (oldest_index)
   );
 
   // FORCED TIMEOUT
   // The late force decision loads one register instead of a flag per window.
   // The window counts as expired from that edge on, as if its flag were set,
-  // and the flag follows at the next edge.
+  // and the flag follows at the next edge. The drain alone waits for the flag,
+  // so a forced window is drained a cycle later.
   logic               force_q;
   logic [WINDOWS-1:0] force_target_q;
   logic [WINDOWS-1:0] oldest_onehot;
@@ -734,7 +763,23 @@ module rob_bank #(
     force_target_q <= oldest_onehot & ~drain_release_onehot;
   end
 
-  assign win_forced = force_q ? force_target_q : '0;
+  // The force reaches the windows through a copy per group of eight, which
+  // synthesis keeps apart, so no single flop drives every window.
+  logic [GROUPS-1:0] force_group_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      force_group_q <= '0;
+    end else begin
+      force_group_q <= {GROUPS{b2_force}};
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      win_forced[w] = force_group_q[w/8] && force_target_q[w];
+    end
+  end
 
   // WINDOW UPDATE
   // A park into the window the drain picks takes the advance outcome, so each
@@ -801,18 +846,29 @@ module rob_bank #(
           win_map_q[w] <= win_map_q[w] | b2_slot_bit;
         end
 
-        if (drain_release_onehot[w]) begin
+        if (win_counting[w]) begin
+          win_timer_q[w] <= win_timer[w] + 1'b1;
+        end else if (win_released_q[w]) begin
           win_timer_q[w] <= '0;
+        end
+
+        if (drain_release_onehot[w]) begin
           win_expired_q[w] <= 1'b0;
-        end else begin
-          if (win_counting[w]) begin
-            win_timer_q[w] <= win_timer_q[w] + 1'b1;
-          end
-          if ((win_counting[w] && win_reached[w]) || win_forced[w]) begin
-            win_expired_q[w] <= 1'b1;
-          end
+        end else if ((win_counting[w] && win_reached[w]) || win_forced[w]) begin
+          win_expired_q[w] <= 1'b1;
         end
       end
+    end
+  end
+
+  // TIMER CLEAR
+  // A release clears its window's timer one edge later, and until then the
+  // timer reads as zero, so the late release drives one flop per window.
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      win_released_q <= '0;
+    end else begin
+      win_released_q <= drain_release_onehot;
     end
   end
 
@@ -898,10 +954,22 @@ module rob_bank #(
   end
 
   always_ff @(posedge clk) begin
-    last_cut_through_bucket_q <= b2_bucket;
     last_cut_through_value_q <= b2_tag + 1'b1;
-    last_writeback_bucket_q <= drain_bucket;
     last_writeback_value_q <= drain_writeback_value;
+  end
+
+  // The bucket matches are made here for the operand that B2 takes next, so B2
+  // reads them from single flops. They are read only after B2 accepts, which
+  // every cut-through does, and then the next operand is B1's. B1's match
+  // holds every window that the drain can free at this edge.
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      cut_through_hit_q <= 1'b0;
+      writeback_hit_q <= 1'b0;
+    end else begin
+      cut_through_hit_q <= b2_cut_through && (b2_bucket == b1_bucket);
+      writeback_hit_q <= drain_free && |(drain_release_onehot & b1_match);
+    end
   end
 
   // OUTPUT REGISTER

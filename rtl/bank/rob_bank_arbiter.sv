@@ -7,8 +7,12 @@ module rob_bank_arbiter #(
   input  logic [REQUESTS-1:0] request,
   input  logic [REQUESTS-1:0] request_fallback,   // stands in for request while fallback is set
   input  logic                fallback,
+  input  logic                focus_valid,        // start the next pick at the focus request
+  input  logic [REQUESTS-1:0] focus,
   output logic [REQUESTS-1:0] grant,
-  output logic [REQUESTS-1:0] grant_main          // pick among request, before the fallback select
+  output logic [REQUESTS-1:0] grant_main,         // pick among request, before the fallback select
+  input  logic [REQUESTS-1:0] probe,              // one-hot or zero, from registers
+  output logic                probe_granted       // grant & probe is not zero
 );
 
   logic [REQUESTS-1:0] mask_q;        // requests above the last grant
@@ -40,6 +44,25 @@ module rob_bank_arbiter #(
     return lowest(value);
   endfunction
 
+  // Requests at or above the pick, the same prefix as the pick's own.
+  function automatic logic [REQUESTS-1:0] reach(input logic [REQUESTS-1:0] value, input logic [REQUESTS-1:0] mask);
+    logic [REQUESTS-1:0] masked;
+    masked = value & mask;
+    if (|masked) begin
+      return prefix_or(masked);
+    end
+    return prefix_or(value);
+  endfunction
+
+  // Whether the pick lands on the probe, from the requests and the mask alone.
+  function automatic logic hits(input logic [REQUESTS-1:0] value, input logic [REQUESTS-1:0] mask,
+                                input logic [REQUESTS-1:0] target, input logic [REQUESTS-1:0] below);
+    if (|(value & mask)) begin
+      return |(value & mask & target) && !(|(value & mask & below));
+    end
+    return |(value & target) && !(|(value & below));
+  endfunction
+
   // PICK
   // Both request sets are picked from registers, and the late fallback select
   // only chooses between the two grants.
@@ -48,12 +71,28 @@ module rob_bank_arbiter #(
   assign grant = fallback ? grant_fallback : grant_main;
   assign any_request = fallback ? |request_fallback : |request;
 
+  // PROBE
+  // A consumer of one grant bit gets it beside the pick instead of after it.
+  logic [REQUESTS-1:0] probe_below;
+  logic                probe_main;
+  logic                probe_fallback;
+
+  assign probe_below = ~prefix_or(probe);
+  assign probe_main = hits(request, mask_q, probe, probe_below);
+  assign probe_fallback = hits(request_fallback, mask_q, probe, probe_below);
+  assign probe_granted = fallback ? probe_fallback : probe_main;
+
   // POINTER
-  assign granted_or_above = prefix_or(grant);
+  // The pointer comes from the pick's prefix rather than from the grant. A
+  // focus load leaves the grant alone and only moves the start of the next
+  // pick.
+  assign granted_or_above = fallback ? reach(request_fallback, mask_q) : reach(request, mask_q);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       mask_q <= '0;
+    end else if (focus_valid) begin
+      mask_q <= prefix_or(focus);
     end else if (any_request) begin
       mask_q <= granted_or_above << 1;
     end

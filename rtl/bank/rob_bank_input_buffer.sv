@@ -17,29 +17,29 @@ module rob_bank_input_buffer #(
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
-  localparam int STARTUP_BITS = $clog2(DEPTH + 2);
+  localparam int OWED_BITS = $clog2(DEPTH + 1);
 
-  logic [POINTER_BITS-1:0] write_pointer_q;
-  logic [POINTER_BITS-1:0] read_pointer_q;
-  logic [COUNT_BITS-1:0]   count_q;
-  logic [STARTUP_BITS-1:0] startup_q;
+  logic [POINTER_BITS:0]   write_pointer_q;   // with a wrap bit
+  logic [POINTER_BITS:0]   read_pointer_q;
+  logic [OWED_BITS-1:0]    owed_q;
+  logic                    started_q;
   logic                    credit_q;
   logic                    empty;
-  logic                    push;
+  logic                    empty_q;
   logic                    pop;
-  logic                    startup_credit;
+  logic                    send;
   logic [WIDTH-1:0]        entry_q [DEPTH];   // entry outputs
   logic [DEPTH-1:0]        entry_load;
   logic [DEPTH-1:0]        entry_clk;
 
-  assign empty = (count_q == '0);
+  assign empty = empty_q;
 
   // ENTRIES
   // The input is written at the write pointer whenever it is valid, even when it
-  // bypasses, so the entry clock enable never waits for the take decision.
+  // bypasses, so the entry clock enable never waits for the take decision. A
+  // bypassed entry is pushed and popped at the same edge.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    assign entry_load[e] = in_valid && (write_pointer_q == POINTER_BITS'(e));
+    assign entry_load[e] = in_valid && (write_pointer_q[POINTER_BITS-1:0] == POINTER_BITS'(e));
 
     rob_clock_gate u_gate (
       .clk         (clk),
@@ -59,21 +59,25 @@ module rob_bank_input_buffer #(
 
   // HEAD AND BYPASS
   assign head_valid = !empty || in_valid;
-  assign head_data = empty ? in_data[WIDTH-1:KEY_BITS] : entry_q[read_pointer_q][WIDTH-1:KEY_BITS];
+  assign head_data = empty ? in_data[WIDTH-1:KEY_BITS] : entry_q[read_pointer_q[POINTER_BITS-1:0]][WIDTH-1:KEY_BITS];
 
   // HEAD KEY
-  // The head entry's low bits are also kept in a register, so that the bank's
-  // decode does not wait for the read pointer's mux. After a pop the key comes
-  // from the entry behind the head, or from the input when that entry is
-  // written at the same edge.
+  // The head entry's low bits are also kept in registers, so that the bank's
+  // decode does not wait for the read pointer's mux. Both the head's key and
+  // the key behind it are taken at every edge, and a flag of the last pop
+  // chooses between them, so the late take loads one flop here.
   logic [KEY_BITS-1:0]     head_key_q;
+  logic [KEY_BITS-1:0]     second_key_q;
+  logic                    popped_q;
+  logic [KEY_BITS-1:0]     current_key;
   logic [POINTER_BITS-1:0] second_pointer;
   logic [KEY_BITS-1:0]     second_key;
 
-  assign second_pointer = read_pointer_q + 1'b1;
+  assign current_key = popped_q ? second_key_q : head_key_q;
+  assign second_pointer = read_pointer_q[POINTER_BITS-1:0] + 1'b1;
 
   always_comb begin
-    if (in_valid && write_pointer_q == second_pointer) begin
+    if (in_valid && write_pointer_q[POINTER_BITS-1:0] == second_pointer) begin
       second_key = in_data[KEY_BITS-1:0];
     end else begin
       second_key = entry_q[second_pointer][KEY_BITS-1:0];
@@ -81,52 +85,82 @@ module rob_bank_input_buffer #(
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      head_key_q <= second_key;
-    end else if (empty) begin
+    if (empty) begin
       head_key_q <= in_data[KEY_BITS-1:0];
+    end else begin
+      head_key_q <= current_key;
+    end
+    second_key_q <= second_key;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      popped_q <= 1'b0;
+    end else begin
+      popped_q <= pop;
     end
   end
 
-  assign head_key = empty ? in_data[KEY_BITS-1:0] : head_key_q;
+  assign head_key = empty ? in_data[KEY_BITS-1:0] : current_key;
 
   // POINTERS
-  assign push = in_valid && !(empty && take);
+  // The take decision arrives late, so it only steps the read pointer and the
+  // occupancy follows from both pointers.
   assign pop = take && !empty;
+
+  // Empty is kept in a flop for the head muxes. Both outcomes of the take are
+  // compared ahead of it.
+  logic [POINTER_BITS:0] write_pointer_next;
+  logic [POINTER_BITS:0] read_pointer_step;
+  logic                  empty_after_take;
+  logic                  empty_after_stay;
+
+  assign write_pointer_next = write_pointer_q + (POINTER_BITS + 1)'(in_valid);
+  assign read_pointer_step = read_pointer_q + 1'b1;
+  assign empty_after_take = (write_pointer_next == read_pointer_step);
+  assign empty_after_stay = (write_pointer_next == read_pointer_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      empty_q <= 1'b1;
+    end else begin
+      empty_q <= take ? empty_after_take : empty_after_stay;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer_q <= '0;
       read_pointer_q <= '0;
-      count_q <= '0;
     end else begin
-      if (push) begin
+      if (in_valid) begin
         write_pointer_q <= write_pointer_q + 1'b1;
       end
-      if (pop) begin
-        read_pointer_q <= read_pointer_q + 1'b1;
-      end
-      if (push && !pop) begin
-        count_q <= count_q + 1'b1;
-      end else if (pop && !push) begin
-        count_q <= count_q - 1'b1;
+      if (take) begin
+        read_pointer_q <= read_pointer_step;
       end
     end
   end
 
   // CREDITS
-  // One credit per entry in the cycles after reset, then one per take.
-  assign startup_credit = (startup_q != '0) && (startup_q <= STARTUP_BITS'(DEPTH));
+  // The start-up credits are owed from reset and go out one a cycle from the
+  // second cycle after it. A take adds one owed credit, so a take during the
+  // start-up pulses delays the last pulse instead of merging with one.
+  assign send = started_q && (take || owed_q != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      startup_q <= '0;
+      started_q <= 1'b0;
+      owed_q <= OWED_BITS'(DEPTH);
       credit_q <= 1'b0;
     end else begin
-      if (startup_q <= STARTUP_BITS'(DEPTH)) begin
-        startup_q <= startup_q + 1'b1;
+      started_q <= 1'b1;
+      credit_q <= send;
+      if (take && !send) begin
+        owed_q <= owed_q + 1'b1;
+      end else if (!take && send) begin
+        owed_q <= owed_q - 1'b1;
       end
-      credit_q <= take || startup_credit;
     end
   end
 

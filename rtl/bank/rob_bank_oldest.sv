@@ -18,17 +18,21 @@ module rob_bank_oldest #(
   logic [3:0]  second_pick_q [4];
   logic [INDEX_BITS-1:0] oldest_q;
 
-  // Two rounds of pairwise compares over four values.
+  // Largest of four, lower index on a tie within a pair and the low pair on a
+  // tie between pairs. All six compares run side by side and only select.
   function automatic logic [1:0] largest_of_four(input logic [15:0] value [4]);
-    logic [15:0] low;
-    logic [15:0] high;
-    logic        low_pick;
-    logic        high_pick;
+    logic low_pick;
+    logic high_pick;
+    logic high_wins;
     low_pick = (value[1] > value[0]);
-    low = low_pick ? value[1] : value[0];
     high_pick = (value[3] > value[2]);
-    high = high_pick ? value[3] : value[2];
-    if (high > low) begin
+    case ({high_pick, low_pick})
+      2'b00:   high_wins = (value[2] > value[0]);
+      2'b01:   high_wins = (value[2] > value[1]);
+      2'b10:   high_wins = (value[3] > value[0]);
+      default: high_wins = (value[3] > value[1]);
+    endcase
+    if (high_wins) begin
       return {1'b1, high_pick};
     end
     return {1'b0, low_pick};
