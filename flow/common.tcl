@@ -345,10 +345,12 @@ proc attach_macro_clocks {detached} {
       set source $best
     }
 
-    set name "macro_clock_[incr copies]"
-    set copy [odb::dbInst_create $block [$source getMaster] $name]
+    # The buffer and its net must be named apart: a netlist or SPEF reader
+    # that meets one name for both takes the net's nodes for the buffer's pins.
+    incr copies
+    set copy [odb::dbInst_create $block [$source getMaster] "macro_clock_buffer_$copies"]
     [$copy findITerm A] connect [[$source findITerm A] getNet]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "macro_clock_$copies"]
     $net setSigType CLOCK
     [$copy findITerm Y] connect $net
     foreach pair $pairs {
@@ -363,7 +365,7 @@ proc attach_macro_clocks {detached} {
     }
     $copy setLocation $place_x $y
     $copy setPlacementStatus PLACED
-    puts "clock: [$inst getName] on $name, a copy of [$source getName] ([[$source getMaster] getName])"
+    puts "clock: [$inst getName] on [$net getName], a copy of [$source getName] ([[$source getMaster] getName])"
   }
   global_connect
   return $copies
@@ -402,4 +404,18 @@ proc spread_congested_cells {edges reach sites} {
   set_placement_padding -instances $insts -left 0 -right 0
   detailed_placement
   return [llength $names]
+}
+
+# ROUTING OVER PARTITIONS
+
+# Over a partition the top owns only the reserved M6 tracks, which nothing
+# else needs room beside, so they are not derated there.
+proc keep_tracks_over_blocks {layer} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] \
+        [microns [$box xMax]] [microns [$box yMax]]] -layer $layer -adjustment 0
+    }
+  }
 }

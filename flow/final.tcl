@@ -33,6 +33,27 @@ drt::check_drc -output_file $out/6_final.drc.rpt
 set violations [route_violations $out/6_final.drc.rpt]
 set antennas [check_antennas -report_file $out/6_final.antenna.rpt]
 
+# Every supply shape must reach the rest of its net, and no instance may
+# share its name with a net, which netlist and SPEF readers take for one.
+
+set grid_faults {}
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name -dont_require_terminals}]} {
+    lappend grid_faults $net_name
+  }
+}
+set block [ord::get_db_block]
+set net_names {}
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set name_clashes {}
+foreach inst [$block getInsts] {
+  if {[dict exists $net_names [$inst getName]]} {
+    lappend name_clashes [$inst getName]
+  }
+}
+
 write_db $out/6_final.odb
 write_def $out/6_final.def
 
@@ -63,6 +84,14 @@ foreach command {
 }
 set figures [dict merge [timing_figures] [area_figures] \
   [dict create router_violations $violations antenna_violations $antennas]]
-set figures [dict merge $figures [clock_skew_figures]]
+set figures [dict merge $figures [clock_skew_figures] \
+  [dict create grid_faults [llength $grid_faults] name_clashes [llength $name_clashes]]]
 write_summary $out/6_final.summary $figures
 write_settings $out/6_final.settings
+
+if {[llength $grid_faults] > 0} {
+  error "supply shapes cut off on $grid_faults"
+}
+if {[llength $name_clashes] > 0} {
+  error "[llength $name_clashes] instances share a net's name: [lrange $name_clashes 0 4]"
+}

@@ -46,8 +46,10 @@ proc add_m6_supply_wires {triples triples_per_set} {
   set cut_offset [dbu 0.03]
   set core [$block getCoreArea]
 
+  set cut_half [expr {[[$via getBBox] dy] / 2}]
   set first [expr {$origin + int(ceil(double([$core yMin] - $origin) / $step)) * $step}]
   set wires 0
+  set skipped 0
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set swire [lindex [$net getSWires] 0]
@@ -69,19 +71,29 @@ proc add_m6_supply_wires {triples triples_per_set} {
       for {set triple 0} {$triple < $triples} {incr triple} {
         foreach free {1 2} {
           set y [expr {$base + ($index * $triples + $triple) * $step + $free * $pitch}]
+          # One cut a crossing, west on the first free track and east on
+          # the second: cuts on neighbouring tracks break the V5 spacing.
+          set shift [expr {$free == 1 ? -$cut_offset : $cut_offset}]
+          set cuts {}
+          foreach strap $straps {
+            lassign $strap x0 x1 y0 y1
+            if {$y - $cut_half < $y0 || $y + $cut_half > $y1} {
+              continue
+            }
+            lappend cuts [expr {($x0 + $x1) / 2 + $shift}]
+          }
+          # The straps stop short of the core edge over macros, and a wire
+          # that crosses none of them would float.
+          if {[llength $cuts] == 0} {
+            incr skipped
+            continue
+          }
           odb::dbSBox_create $swire $layer [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
           set pin [odb::dbBPin_create $bterm]
           odb::dbBox_create $pin $layer [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}]
           $pin setPlacementStatus FIRM
-          # One cut a crossing, west on the first free track and east on
-          # the second: cuts on neighbouring tracks break the V5 spacing.
-          set shift [expr {$free == 1 ? -$cut_offset : $cut_offset}]
-          foreach strap $straps {
-            lassign $strap x0 x1 y0 y1
-            if {$y < $y0 || $y > $y1} {
-              continue
-            }
-            odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2 + $shift}] $y STRIPE
+          foreach x $cuts {
+            odb::dbSBox_create $swire $via $x $y STRIPE
           }
           incr wires
         }
@@ -89,6 +101,7 @@ proc add_m6_supply_wires {triples triples_per_set} {
     }
   }
   set ::record(m6_supply_wires) $wires
+  puts "grid: $wires M6 supply wires, $skipped left out for want of a strap below"
 }
 
 # PARTITION GRID

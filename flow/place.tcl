@@ -17,6 +17,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 dict for {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+if {$level eq "top"} {
+  keep_tracks_over_blocks M6
+}
 
 set_dont_use $barred_cells
 
