@@ -97,6 +97,10 @@ module rob_top
   );
 
   // TAGGER
+  // The lane number in each response bucket is a constant. It is driven here,
+  // since the partition's timing view gives its constant outputs no arc and
+  // they would leave the top's ports untimed.
+  logic [LANES*(BUCKET_BITS+2)-1:0] tagger_rsp_bucket;
   logic        tagger_ring_valid;
   logic [31:0] tagger_ring_data;
   logic        top_ring_valid;
@@ -113,13 +117,18 @@ module rob_top
     .tag_req_valid  (tag_req_valid),
     .tag_req_key    (tag_req_key),
     .tag_rsp_valid  (tag_rsp_valid),
-    .tag_rsp_bucket (tag_rsp_bucket),
+    .tag_rsp_bucket (tagger_rsp_bucket),
     .tag_rsp_tag    (tag_rsp_tag),
     .ring_in_valid  (top_ring_valid),
     .ring_in_data   (top_ring_data),
     .ring_out_valid (tagger_ring_valid),
     .ring_out_data  (tagger_ring_data)
   );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rsp_bucket
+    assign tag_rsp_bucket[lane*(BUCKET_BITS+2) +: BUCKET_BITS] = tagger_rsp_bucket[lane*(BUCKET_BITS+2) +: BUCKET_BITS];
+    assign tag_rsp_bucket[lane*(BUCKET_BITS+2)+BUCKET_BITS +: 2] = 2'(lane);
+  end
 
   // BANKS
   // Every bus between a strip and a bank crosses up to three banks, so each
