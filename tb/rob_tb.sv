@@ -307,7 +307,8 @@ module rob_tb;
   task automatic check_tags();
     for (int lane = 0; lane < 4; lane++) begin
       logic valid;
-      valid = tag_rsp_valid[lane];
+      // Outputs are judged from the cycle the reset has reached every flop.
+      valid = armed ? tag_rsp_valid[lane] : 1'b0;
       if (armed && $isunknown(valid)) fail($sformatf("tag_rsp_valid[%0d] is X", lane));
       if (valid === 1'b1) begin
         logic [11:0] bucket;
@@ -352,7 +353,7 @@ module rob_tb;
       logic [1:0] status;
       bit ready;
       bit handshake;
-      valid = enq_valid[lane];
+      valid = armed ? enq_valid[lane] : 1'b0;
       descriptor = enq_desc[lane * 64 +: 64];
       status = enq_status[lane * 2 +: 2];
       handshake = 1'b0;
