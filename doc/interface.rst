@@ -330,9 +330,9 @@ The same register rule and reset pins apply as at the bank.
      - response valid
    * - tag_rsp_bucket
      - out
-     - 48
+     - 40
      - clk
-     - 12-bit bucket
+     - 10-bit bucket hash a lane
    * - tag_rsp_tag
      - out
      - 48
@@ -361,7 +361,7 @@ For a request of lane ``l`` in cycle ``c`` the tagger drives in cycle ``c+3``:
 
 - ``tag_rsp_valid[l]`` high for one cycle,
 - ``tag_rsp_bucket[l]`` = ``{l, h}``, where ``h`` is the 10-bit hash of the
-  key,
+  key (the tagger drives ``h`` and the top adds the lane number),
 - ``tag_rsp_tag[l]`` = the bucket's counter before the request.
 
 The counter then holds the tag plus 1 modulo 4096. Requests of one lane to

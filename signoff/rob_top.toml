@@ -128,6 +128,12 @@ lef = "build/tagger/pnr/rob_tagger.lef"
 gds = "build/tagger/pnr/final.gds"
 lib = { slow = "build/tagger/pnr/rob_tagger.ss.lib", typical = "build/tagger/pnr/rob_tagger.tt.lib", fast = "build/tagger/pnr/rob_tagger.ff.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["tag_rsp_bucket[10]", "tag_rsp_bucket[11]", "tag_rsp_bucket[22]", "tag_rsp_bucket[23]", "tag_rsp_bucket[34]", "tag_rsp_bucket[35]", "tag_rsp_bucket[46]", "tag_rsp_bucket[47]"]
+reason = "the two high bits of each lane's response bucket are its lane number"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

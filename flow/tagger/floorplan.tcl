@@ -70,7 +70,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 dict for {lane span} $lane_spans {
   set ports [concat \
     [lane_bits tag_req_key $lane 128] [lane_bits tag_req_valid $lane 1] [lane_bits tag_rsp_valid $lane 1] \
-    [lane_bits tag_rsp_bucket $lane 12] [lane_bits tag_rsp_tag $lane 12]]
+    [lane_bits tag_rsp_bucket $lane 10] [lane_bits tag_rsp_tag $lane 12]]
   pins_on_side north $ports $span
 }
 pins_on_side east {clk ring_clk rst_n ring_rst_n scan_* ring_*} \

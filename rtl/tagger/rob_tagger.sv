@@ -12,7 +12,7 @@ module rob_tagger (
   input  logic [3:0]   tag_req_valid,
   input  logic [511:0] tag_req_key,
   output logic [3:0]   tag_rsp_valid,
-  output logic [47:0]  tag_rsp_bucket,
+  output logic [39:0]  tag_rsp_bucket,
   output logic [47:0]  tag_rsp_tag,
   input  logic         ring_in_valid,
   input  logic [31:0]  ring_in_data,
@@ -23,6 +23,7 @@ module rob_tagger (
   import rob_pkg::LANES;
   import rob_pkg::KEY_BITS;
   import rob_pkg::TAG_BITS;
+  import rob_pkg::BUCKET_BITS;
 
   // RESETS
   logic reset_q;
@@ -40,8 +41,6 @@ module rob_tagger (
   logic [3:0] request_taken;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [9:0] response_bucket;
-
     rob_tagger_lane u_lane (
       .clk             (clk),
       .reset_n         (reset_q),
@@ -49,11 +48,10 @@ module rob_tagger (
       .request_key     (tag_req_key[lane*KEY_BITS +: KEY_BITS]),
       .request_taken   (request_taken[lane]),
       .response_valid  (tag_rsp_valid[lane]),
-      .response_bucket (response_bucket),
+      .response_bucket (tag_rsp_bucket[lane*BUCKET_BITS +: BUCKET_BITS]),
       .response_tag    (tag_rsp_tag[lane*TAG_BITS +: TAG_BITS])
     );
 
-    assign tag_rsp_bucket[lane*12 +: 12] = {2'(lane), response_bucket};
   end
 
   // REGISTERS

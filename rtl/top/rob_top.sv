@@ -97,10 +97,7 @@ module rob_top
   );
 
   // TAGGER
-  // The lane number in each response bucket is a constant. It is driven here,
-  // since the partition's timing view gives its constant outputs no arc and
-  // they would leave the top's ports untimed.
-  logic [LANES*(BUCKET_BITS+2)-1:0] tagger_rsp_bucket;
+  logic [LANES*BUCKET_BITS-1:0] tagger_rsp_bucket;
   logic        tagger_ring_valid;
   logic [31:0] tagger_ring_data;
   logic        top_ring_valid;
@@ -126,7 +123,7 @@ module rob_top
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rsp_bucket
-    assign tag_rsp_bucket[lane*(BUCKET_BITS+2) +: BUCKET_BITS] = tagger_rsp_bucket[lane*(BUCKET_BITS+2) +: BUCKET_BITS];
+    assign tag_rsp_bucket[lane*(BUCKET_BITS+2) +: BUCKET_BITS] = tagger_rsp_bucket[lane*BUCKET_BITS +: BUCKET_BITS];
     assign tag_rsp_bucket[lane*(BUCKET_BITS+2)+BUCKET_BITS +: 2] = 2'(lane);
   end
 
