@@ -574,15 +574,16 @@ Figure                            Limit               Measured                  
 descriptors_per_kcycle            at least 3,960      4,000                       ``+test=workload``
 tag_latency_cycles                at most 8           2                           ``+test=workload``
 cut_through_cycles                at most 10 (idle)   8 idle, 10 worst under load ``+test=workload``
-reorder_descriptors_per_kcycle    none set            3,088                       ``+test=reorder``
+reorder_descriptors_per_kcycle    none set            3,574                       ``+test=reorder``
 ================================= =================== =========================== =====================
 
 Reordered traffic is a listed miss. About 94% of reordered descriptors go
 through a window, so the drain carries almost every release and falls behind
 on some windows. In-order arrivals then land 17 to 25 tags ahead of a lagging
 window's head, which the distance rule calls AHEAD, and B2 holds because the
-drain owns the output. Drain focus raises the run to about 3,644 on a copy of
-the RTL (``runs/reorder.rst``). Full rate needs a window reach of 24 to 32
+drain owns the output. Drain focus, which points the drain at the window of
+an operand held 16 or more tags ahead, raised the run from 3,088 to 3,574
+(``runs/reorder.rst``). Full rate needs a window reach of 24 to 32
 tags, which means more slot memory per window, and we leave it open.
 
 The same cause leaves a weakness. An in-order descriptor 16 or more tags
