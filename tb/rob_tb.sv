@@ -86,6 +86,27 @@ module rob_tb;
     while (model.errors.size() > 0) fail(model.errors.pop_front());
   endfunction
 
+  // SITUATION COVERS
+  // A directed case names its cover when it starts. Every named cover must be hit at least
+  // once in the run, else the case did not reach the situation it was written for.
+  int cover_count [string];
+
+  function automatic void cover_expect(string name);
+    if (!cover_count.exists(name)) cover_count[name] = 0;
+  endfunction
+
+  function automatic void cover_hit(string name);
+    if (!cover_count.exists(name)) cover_count[name] = 0;
+    cover_count[name]++;
+  endfunction
+
+  function automatic void report_covers();
+    foreach (cover_count[name]) begin
+      $display("cover %s: %0d", name, cover_count[name]);
+      if (cover_count[name] == 0) fail($sformatf("cover %s never reached", name));
+    end
+  endfunction
+
   // CLOCK GENERATION
   // The ring clock starts at an odd offset, so its edges drift across the core clock.
   initial begin
@@ -164,6 +185,7 @@ module rob_tb;
   logic [127:0] first_cycle_key [4];
   bit first_cycle_request [4];
   int tag_expect_edge [4][$];
+  int last_request_edge [4];
   logic [11:0] tag_expect_bucket [4][$];
   logic [11:0] tag_expect_tag [4][$];
 
@@ -300,6 +322,7 @@ module rob_tb;
       if (offset >= 2 && offset <= 9 && fp_credit !== 16'hffff) begin
         fail($sformatf("fp_credit %h in cycle R+%0d, expected every queue to pulse", fp_credit, offset));
       end
+      if (offset == 9 && fp_credit === 16'hffff) cover_hit("S5 eight initial credits on every queue");
     end
   endtask
 
@@ -508,6 +531,7 @@ module rob_tb;
         fp_bucket[lane * 12 +: 12] = model.record_bucket[id];
         fp_tag[lane * 12 +: 12] = model.record_tag[id];
         taken = (fp_link_up === 1'b1) && run_now;
+        if (fp_link_up === 1'b1 && !run_now) cover_hit("S5 descriptor sampled at the reset edge");
         if (rogue && overflow_send[id] && taken) model.dropped_on_overflow(id, cycle + 1);
         else model.sent(id, lane, cycle + 1, taken);
       end else begin
@@ -552,6 +576,7 @@ module rob_tb;
           logic [9:0] bucket;
           logic [11:0] tag;
           model.tag_request(lane, key, bucket, tag);
+          last_request_edge[lane] = cycle + 1;
           tag_expect_edge[lane].push_back(cycle + 1);
           tag_expect_bucket[lane].push_back({2'(lane), bucket});
           tag_expect_tag[lane].push_back(tag);
@@ -733,6 +758,18 @@ module rob_tb;
     end
   endtask
 
+  // PIPELINE EDGES
+  // Edges as the bench numbers them, for a bank with nothing else in its pipeline. B2 decides
+  // on an arrival six edges after the top samples it, and the drain picks a window three edges
+  // before that release reaches enq_valid (plan, section Derived sizes and margins).
+  function automatic int decision_edge(int id);
+    return model.record_send_edge[id] + 6;
+  endfunction
+
+  function automatic int pick_edge(int id);
+    return model.record_first_seen[id] - 3;
+  endfunction
+
   // SCENARIO HELPERS
   task automatic wait_cycles(int count);
     repeat (count) @(tick);
@@ -850,6 +887,8 @@ module rob_tb;
     if (model.record_send_edge[first_allowed] != run_start + 3) begin
       fail($sformatf("first descriptor after reset was sampled at edge %0d, the first credit allowed edge %0d",
                      model.record_send_edge[first_allowed], run_start + 3));
+    end else begin
+      cover_hit("S5 first descriptor on the first credit");
     end
   endtask
 
@@ -1085,18 +1124,33 @@ module rob_tb;
     for (int bank = 0; bank < 4; bank++) delay[bank] = model.record_first_seen[ids[bank]] - model.record_send_edge[ids[bank]];
   endtask
 
-  // Every window of every bank waits on a gap of the given length for the same TIMEOUT.
-  task automatic window_timeouts(int timeout, int gap);
+  int window_delay [4][WINDOWS];
+
+  // Every window of every bank waits on a gap of the given length for the same TIMEOUT. With
+  // a spacing of four cycles the drain is never busy when a window expires, so each window's
+  // delay shows its own timer, while back to back the drain sets the pace. A pause holds every
+  // egress for the given cycles while all the timers run, by filling the egress buffers with
+  // releases of another bucket.
+  task automatic window_timeouts(int timeout, int gap, int spacing = 0, int pause_at = -1, int pause = 0);
     int ids [4][WINDOWS];
+    int start;
     for (int bank = 0; bank < 4; bank++) set_timeout(bank, timeout);
+    start = cycle + 10;
     for (int bank = 0; bank < 4; bank++) begin
       for (int window = 0; window < WINDOWS; window++) begin
         logic [11:0] bucket;
         bucket = {2'(bank), 8'(100 + window), 2'(bank)};
-        ids[bank][window] = send(bucket, gen_next[bucket] + 12'(gap), ORDERED);
+        ids[bank][window] = send(bucket, gen_next[bucket] + 12'(gap), ORDERED, start + spacing * window);
       end
     end
-    wait_drained(timeout + 1000);
+    if (pause_at >= 0) begin
+      wait_cycles(start + pause_at - cycle);
+      ready_all(0);
+      for (int bank = 0; bank < 4; bank++) send_run({2'(bank), 8'd99, 2'(bank)}, int'(gen_next[{2'(bank), 8'd99, 2'(bank)}]), EGRESS_DEPTH);
+      wait_cycles(pause);
+      ready_all(100);
+    end
+    wait_drained(timeout + spacing * WINDOWS + pause + 1000);
     for (int bank = 0; bank < 4; bank++) begin
       int shortest;
       int longest;
@@ -1105,6 +1159,7 @@ module rob_tb;
       for (int window = 0; window < WINDOWS; window++) begin
         int delay;
         delay = model.record_first_seen[ids[bank][window]] - model.record_send_edge[ids[bank][window]];
+        window_delay[bank][window] = delay;
         if (delay < shortest) shortest = delay;
         if (delay > longest) longest = delay;
       end
@@ -1162,6 +1217,39 @@ module rob_tb;
     for (int bank = 0; bank < 4; bank++) begin
       expect_register(HOP_BANK0 + bank, REG_SKIPPED, 32'h0, $sformatf("bank %0d SKIPPED", bank));
       expect_register(HOP_BANK0 + bank, REG_ACTIVE_WINDOWS, 32'h0, $sformatf("bank %0d ACTIVE_WINDOWS", bank));
+    end
+
+    // S4: tags 1, 0, 3, 2 and so on in one bucket a bank, every west lane at full rate. Every
+    // other descriptor parks, and B2 must keep taking arrivals while the drain releases.
+    begin
+      int parked_before [4];
+      int status;
+      logic [31:0] value;
+      cover_expect("S4 swapped pairs parked at full rate");
+      for (int bank = 0; bank < 4; bank++) begin
+        ring_read(HOP_BANK0 + bank, REG_PARKED, status, value);
+        parked_before[bank] = int'(value);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [11:0] bucket;
+        logic [11:0] base;
+        bucket = {2'(lane), 8'd200, 2'(lane)};
+        base = gen_next[bucket];
+        for (int pair = 0; pair < 700; pair++) begin
+          void'(send(bucket, base + 12'(2 * pair + 1), ORDERED));
+          void'(send(bucket, base + 12'(2 * pair), ORDERED));
+        end
+        gen_next[bucket] = base + 12'd1400;
+      end
+      wait_cycles(100);
+      measure(1000, count);
+      $display("swapped pairs: %0d descriptors per 1,000 cycles", count);
+      if (count < 3960) fail($sformatf("swapped pairs gave %0d descriptors per 1,000 cycles, expected at least 3960", count));
+      wait_drained();
+      for (int bank = 0; bank < 4; bank++) begin
+        ring_read(HOP_BANK0 + bank, REG_PARKED, status, value);
+        if (int'(value) - parked_before[bank] >= 700) cover_hit("S4 swapped pairs parked at full rate");
+      end
     end
   endtask
 
@@ -1244,6 +1332,34 @@ module rob_tb;
       set_timeout(bank, TIMEOUT_DEFAULT);
     end
 
+    // Timer pause from the release that takes the last egress credit. The window is left with
+    // an empty head, and its timer must start from zero when the egress reopens.
+    begin
+      int behind_gap [4];
+      int reopened;
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [11:0] head;
+        set_timeout(bank, 50);
+        ready_percent[bank] = 0;
+        bucket = {2'(bank), 8'd222, 2'(bank)};
+        head = gen_next[bucket];
+        for (int i = 1; i < EGRESS_DEPTH; i++) void'(send(bucket, head + 12'(i), ORDERED));
+        behind_gap[bank] = send(bucket, head + 12'(EGRESS_DEPTH + 1), ORDERED);
+        void'(send(bucket, head, ORDERED, cycle + 30));
+      end
+      wait_cycles(150);
+      reopened = cycle;
+      ready_all(100);
+      wait_drained();
+      for (int bank = 0; bank < 4; bank++) begin
+        if (model.record_first_seen[behind_gap[bank]] - reopened < 50) begin
+          fail($sformatf("bank %0d skipped a gap %0d cycles after its egress reopened, TIMEOUT 50", bank,
+                         model.record_first_seen[behind_gap[bank]] - reopened));
+        end
+        set_timeout(bank, TIMEOUT_DEFAULT);
+      end
+    end
+
     // Random ready on every lane
     gen_salt = 3;
     ready_all(60);
@@ -1279,10 +1395,26 @@ module rob_tb;
     void'(send(bucket, 12'd103, ORDERED));
     wait_drained();
 
-    // R4: window write-back and cut-through on one macro, swept over the edge
-    for (int offset = 0; offset < 8; offset++) begin
-      bucket = {2'd2, 8'(16 + offset), 2'd0};
-      other = (offset % 2 == 0) ? {2'd2, 8'(16 + offset), 2'd1} : {2'd2, 8'(48 + offset), 2'd1};
+    // The R3 case again with every head past 2048, on every bank
+    for (int bank = 0; bank < 4; bank++) send_run({2'(bank), 8'd250, 2'(bank)}, 0, 2100);
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) begin
+      bucket = {2'(bank), 8'd250, 2'(bank)};
+      void'(send(bucket, 12'd2101, ORDERED));
+      void'(send(bucket, 12'd2100, ORDERED));
+      void'(send(bucket, 12'd2102, ORDERED));
+      void'(send(bucket, 12'd2103, ORDERED));
+    end
+    wait_drained();
+
+    // R4: window write-back and cut-through on one macro, swept over the edge, on both macros
+    for (int step = 0; step < 16; step++) begin
+      int offset;
+      int row;
+      offset = step % 8;
+      row = 16 + 128 * (step / 8) + offset;
+      bucket = {2'd2, 8'(row), 2'd0};
+      other = (offset % 2 == 0) ? {2'd2, 8'(row), 2'd1} : {2'd2, 8'(row + 32), 2'd1};
       send_run(other, 0, 2);
       void'(send(other, 12'd3, ORDERED));
       wait_cycles(30);
@@ -1309,32 +1441,137 @@ module rob_tb;
       wait_drained();
     end
 
-    // Head 4 missing with 5 parked, then 4 and 6 back to back
+    // S1: head 4 missing with 5 parked, then 4 and 6 back to back
+    cover_expect("S1 in-order arrival at the pick of its window");
     for (int spacing = 0; spacing < 3; spacing++) begin
+      int five;
+      int six;
       bucket = {2'd0, 8'(100 + spacing), 2'd2};
       send_run(bucket, 0, 4);
       wait_drained();
-      void'(send(bucket, 12'd5, ORDERED));
+      five = send(bucket, 12'd5, ORDERED);
       wait_cycles(20);
       void'(send(bucket, 12'd4, ORDERED));
-      void'(send(bucket, 12'd6, ORDERED, cycle + 1 + spacing));
+      six = send(bucket, 12'd6, ORDERED, cycle + 1 + spacing);
       wait_drained();
+      // 6 parks as the drain takes 5, so its head slot is taken and the drain picks it next.
+      if (decision_edge(six) == pick_edge(five)) begin
+        cover_hit("S1 in-order arrival at the pick of its window");
+        if (model.record_first_seen[six] != model.record_first_seen[five] + 1) begin
+          fail($sformatf("tag 6 parked at the pick of 5 came out %0d cycles after it, expected the next cycle",
+                         model.record_first_seen[six] - model.record_first_seen[five]));
+        end
+      end
     end
+    expect_register(HOP_BANK0, REG_SKIPPED, 32'(model.bank_skipped[0]), "bank 0 SKIPPED after the parks at a pick");
 
-    // 4 and 21 back to back with 5 parked, where 21 may park in the slot being drained
+    // S2: 4 and 21 back to back with 5 parked, where 21 may park in the slot being drained
+    cover_expect("S2 tag 16 above the head at its pick");
     for (int spacing = 0; spacing < 4; spacing++) begin
+      int five;
+      int ahead;
       bucket = {2'd1, 8'(120 + spacing), 2'd3};
       send_run(bucket, 0, 4);
       wait_drained();
-      void'(send(bucket, 12'd5, ORDERED));
+      five = send(bucket, 12'd5, ORDERED);
       wait_cycles(20);
       void'(send(bucket, 12'd4, ORDERED));
-      void'(send(bucket, 12'd21, ANY_STATUS, cycle + 1 + spacing));
+      ahead = send(bucket, 12'd21, ANY_STATUS, cycle + 1 + spacing);
       wait_cycles(20);
       send_run(bucket, 6, 15);
       void'(send(bucket, 12'd22, ORDERED));
       wait_drained();
+
+      // Judged again after the hold, against head 6, it parks and leaves in order.
+      if (decision_edge(ahead) == pick_edge(five)) begin
+        cover_hit("S2 tag 16 above the head at its pick");
+        if (model.record_status[ahead] != ORDERED) begin
+          fail($sformatf("tag 21 arriving at the pick of head 5 released %s, expected ORDERED",
+                         status_name(model.record_status[ahead])));
+        end
+      end
     end
+
+    // S2 with the output free: head 5 missing with 6 parked, then 5 and 21 back to back. The
+    // drain picks 5 with no release in the cycle before, so only the slot-word rule holds 21.
+    cover_expect("S2 tag 16 above the head at its pick, output free");
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      int five;
+      int ahead;
+      bucket = {2'd1, 8'(124 + spacing), 2'd3};
+      send_run(bucket, 0, 5);
+      wait_drained();
+      void'(send(bucket, 12'd6, ORDERED));
+      wait_cycles(20);
+      five = send(bucket, 12'd5, ORDERED);
+      ahead = send(bucket, 12'd21, ANY_STATUS, cycle + 1 + spacing);
+      wait_cycles(20);
+      send_run(bucket, 7, 14);
+      void'(send(bucket, 12'd22, ORDERED));
+      wait_drained();
+      if (decision_edge(ahead) == pick_edge(five) && decision_edge(five) == pick_edge(five) - 1) begin
+        cover_hit("S2 tag 16 above the head at its pick, output free");
+        if (model.record_status[ahead] != ORDERED) begin
+          fail($sformatf("tag 21 arriving at the pick of head 5 released %s, expected ORDERED",
+                         status_name(model.record_status[ahead])));
+        end
+      end
+    end
+
+    // M1: a copy of tag 0 arrives as its window closes, while the drain owns the output
+    cover_expect("M1 held copy while its window closes");
+    for (int spacing = 2; spacing < 7; spacing++) begin
+      int zero;
+      int one;
+      int copy;
+      bucket = {2'd2, 8'(140 + spacing), 2'd3};
+      one = send(bucket, 12'd1, ORDERED);
+      zero = send(bucket, 12'd0, ORDERED);
+      copy = send(bucket, 12'd0, ANY_STATUS, cycle + 1 + spacing);
+
+      // A fresh bucket of another word right behind, so the macro shows that word while the
+      // copy holds.
+      void'(send({2'd2, 8'(180 + spacing), 2'd3}, 12'd0, ORDERED));
+      wait_drained();
+      void'(send(bucket, 12'd2, ORDERED));
+      void'(send(bucket, 12'd3, ORDERED));
+      wait_drained();
+      if (decision_edge(copy) == pick_edge(one) && pick_edge(zero) == pick_edge(one) - 1) begin
+        cover_hit("M1 held copy while its window closes");
+        if (model.record_status[copy] != LATE) begin
+          fail($sformatf("copy of tag 0 held across its window's close released %s, expected LATE",
+                         status_name(model.record_status[copy])));
+        end
+      end
+    end
+
+    // M2: a copy of the tag that has just opened a window, held behind a drain burst
+    cover_expect("M2 held copy of the tag that opened a window");
+    for (int spacing = 0; spacing < 6; spacing++) begin
+      logic [11:0] burst;
+      logic [11:0] first;
+      int burst_ids [11];
+      int opener;
+      int copy;
+      bit drain_owned;
+      burst = {2'd3, 8'd150, 2'd0};
+      bucket = {2'd3, 8'(151 + spacing), 2'd0};
+      first = gen_next[burst];
+      for (int i = 1; i <= 10; i++) burst_ids[i] = send(burst, first + 12'(i), ORDERED);
+      wait_cycles(30);
+      burst_ids[0] = send(burst, first, ORDERED);
+      opener = send(bucket, 12'd2, ORDERED, cycle + 1 + spacing);
+      copy = send(bucket, 12'd2, DUPLICATE);
+      wait_cycles(30);
+      void'(send(bucket, 12'd0, ORDERED));
+      void'(send(bucket, 12'd1, ORDERED));
+      void'(send(bucket, 12'd3, ORDERED));
+      wait_drained();
+      drain_owned = 1'b0;
+      foreach (burst_ids[i]) if (pick_edge(burst_ids[i]) == decision_edge(copy) - 1) drain_owned = 1'b1;
+      if (decision_edge(copy) == decision_edge(opener) + 1 && drain_owned) cover_hit("M2 held copy of the tag that opened a window");
+    end
+    expect_register(HOP_BANK0 + 3, REG_ACTIVE_WINDOWS, 32'h0, "bank 3 ACTIVE_WINDOWS after held copies");
 
     // Expected-tag write buffers under pressure, one macro of every bank at a time
     // Twenty-four buckets a bank keep the windows below WINDOWS and every gap shorter than
@@ -1431,6 +1668,16 @@ module rob_tb;
     end
     wait_cycles(100);
 
+    // Four words of one counter macro at random, every lane every cycle, on each macro in
+    // turn, so that several words wait in the write buffer at once
+    for (int macro = 0; macro < 2; macro++) begin
+      fill_key_pool(40 + 512 * macro);
+      north_on(3);
+      wait_cycles(300);
+      north_on(0);
+      wait_cycles(10);
+    end
+
     // One bucket every cycle through a counter wrap, other lanes on pools and random keys
     north_fixed_key[0] = model.key_for_bucket(10'h3ff, {$urandom, $urandom, $urandom, $urandom});
     north_mode[0] = 2;
@@ -1458,10 +1705,18 @@ module rob_tb;
     traffic_on();
     north_on(1);
     wait_cycles(400);
+
+    // S5: the west senders keep going into the reset, so one descriptor is sampled at the edge
+    // at which fp_link_up falls and must be dropped
+    cover_expect("S5 descriptor sampled at the reset edge");
+    cover_expect("S5 eight initial credits on every queue");
+    cover_expect("S5 first descriptor on the first credit");
+    north_on(0);
+    assert_core_reset();
+    wait_cycles(6);
     stop_traffic();
     flush_senders();
-    assert_core_reset();
-    wait_cycles(12);
+    wait_cycles(6);
     late_probe = new_descriptor({2'd1, 8'd9, 2'd2}, 12'd0, ANY_STATUS);
     model.record_never[late_probe] = 1'b1;
     rogue_queue[2].push_back(late_probe);
@@ -1480,6 +1735,8 @@ module rob_tb;
     ready_all(100);
 
     // Advance the four fields of one word before a second reset
+    cover_expect("S3 stale expected-tag field after one field written");
+    cover_expect("S3 stale tag counter after one field written");
     for (int field = 0; field < 4; field++) begin
       bucket = {2'd2, 8'd33, 2'(field)};
       send_run(bucket, 0, 5 + field);
@@ -1511,12 +1768,28 @@ module rob_tb;
     expect_register(HOP_TOP, REG_ACCEPTED, 32'h0, "top ACCEPTED[0] after reset");
     expect_register(HOP_TOP, REG_STATUS, 32'h1, "top STATUS after reset");
 
-    // Stale words must read as zero after the reset
-    for (int field = 3; field >= 0; field--) begin
-      bucket = {2'd2, 8'd33, 2'(field)};
-      send_run(bucket, 0, 2);
-      north_queue[field].push_back(model.key_for_bucket(10'(132 + field), {4{$urandom}}));
+    // S3: stale words must read as zero after the reset. One field of the word is written
+    // first, and the others are read only after that write has reached the memory.
+    begin
+      int first_write;
+      for (int field = 3; field >= 0; field--) begin
+        int id;
+        bucket = {2'd2, 8'd33, 2'(field)};
+        id = send(bucket, 12'd0, ORDERED);
+        void'(send(bucket, 12'd1, ORDERED));
+        wait_drained();
+        if (field == 3) first_write = decision_edge(id);
+        else if (decision_edge(id) > first_write + 8) cover_hit("S3 stale expected-tag field after one field written");
+      end
+    end
+    for (int field = 0; field < 4; field++) begin
+      int written;
       north_queue[field].push_back(model.key_for_bucket(10'(132 + (field ^ 1)), {4{$urandom}}));
+      wait_cycles(16);
+      written = last_request_edge[field];
+      north_queue[field].push_back(model.key_for_bucket(10'(132 + field), {4{$urandom}}));
+      wait_cycles(16);
+      if (last_request_edge[field] > written + 8) cover_hit("S3 stale tag counter after one field written");
     end
     wait_drained();
     check_bank_counters(2);
@@ -1634,6 +1907,18 @@ module rob_tb;
     end
     ring_access(HOP_TAGGER, 1'b0, REG_NODE_INFO, 32'h0, status, value, answered, 1'b1);
     if (!answered || status != RING_OK || value !== NODE_INFO_TAGGER) fail("back-to-back read of another node failed");
+
+    // A read of NODE_INFO straight after an unknown address on the same node answers with its
+    // own status and data, not with those of the first access
+    for (int hop = HOP_TOP; hop < HOP_BANK0 + 4; hop++) begin
+      logic [31:0] info;
+      info = (hop == HOP_TOP) ? NODE_INFO_TOP : (hop == HOP_TAGGER) ? NODE_INFO_TAGGER : NODE_INFO_BANK;
+      expect_status(hop, 8'h0c, 1'b0, RING_NO_REGISTER, $sformatf("hop %0d address 0x0c", hop));
+      ring_access(hop, 1'b0, REG_NODE_INFO, 32'h0, status, value, answered, 1'b1);
+      if (!answered || status != RING_OK || value !== info) begin
+        fail($sformatf("hop %0d read after an unknown address: answered %0d status %0d data %h", hop, answered, status, value));
+      end
+    end
     for (int hop = HOP_TOP; hop <= HOP_TAGGER; hop++) begin
       logic [31:0] info;
       info = (hop == HOP_TOP) ? NODE_INFO_TOP : NODE_INFO_TAGGER;
@@ -1652,6 +1937,9 @@ module rob_tb;
     expect_status(HOP_TAGGER, REG_REQUESTS, 1'b1, RING_NO_REGISTER, "write to tagger REQUESTS");
     expect_status(HOP_BANK0 + 1, 8'h0b, 1'b0, RING_NO_REGISTER, "bank 1 address 0x0b");
     expect_status(HOP_BANK0 + 3, 8'hff, 1'b0, RING_NO_REGISTER, "bank 3 address 0xff");
+    for (int address = 8'h81; address <= 8'h8a; address++) begin
+      expect_status(HOP_BANK0 + 1, 8'(address), 1'b0, RING_NO_REGISTER, $sformatf("bank 1 address 0x%h", 8'(address)));
+    end
     expect_status(HOP_BANK0 + 2, REG_RELEASED, 1'b1, RING_NO_REGISTER, "write to bank 2 RELEASED");
     ring_access(7, 1'b0, 8'h03, 32'hfeed_beef, status, value, answered);
     if (!answered) fail("a frame for hop 7 did not come back around the ring");
@@ -1834,9 +2122,29 @@ module rob_tb;
       end
     end
 
-    // Every window of every bank times out after the same delay
+    // Every window of every bank times out after the same delay, and each window's delay
+    // follows a change of TIMEOUT to the cycle
+    begin
+      int delay_100 [4][WINDOWS];
+      window_timeouts(100, 1, 4);
+      delay_100 = window_delay;
+      window_timeouts(102, 1, 4);
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int window = 0; window < WINDOWS; window++) begin
+          if (window_delay[bank][window] - delay_100[bank][window] != 2) begin
+            fail($sformatf("bank %0d window %0d: TIMEOUT 102 gave %0d cycles against %0d with TIMEOUT 100",
+                           bank, window, window_delay[bank][window], delay_100[bank][window]));
+            break;
+          end
+        end
+      end
+    end
     window_timeouts(100, 1);
     window_timeouts(4096, 2);
+
+    // Every timer holds its count through a pause of the egress, so the windows still expire
+    // together
+    window_timeouts(400, 1, 4, 300, 60);
     for (int bank = 0; bank < 4; bank++) check_bank_counters(bank);
   endtask
 
@@ -1882,6 +2190,7 @@ module rob_tb;
   task automatic finish_run();
     model.finish();
     collect_model_errors();
+    report_covers();
     if (armed && fp_link_up === 1'b1) begin
       for (int lane = 0; lane < 4; lane++) begin
         for (int bank = 0; bank < 4; bank++) begin
