@@ -7,7 +7,8 @@ it and reported the faults that they could show. Findings R1 to R14 come from
 the first review and S1 to S5 from the second. Every case held for the plan as
 it then stood, and each fix is now part of *Variscite-ROB interface* and
 *Variscite-ROB plan*. Cases M1 and M2 are the two counterexamples that the
-Murphi model of the bank pipeline found in the rules as first written.
+Murphi model of the bank pipeline found in the rules as first written. N1 was
+found when sign-off ran the bench on the RTL as synthesis reads it.
 
 Bench runs are runs of the top-level testbench, named by their plusargs.
 ``make model`` runs the Murphi models ``model/messages.m`` and
@@ -238,6 +239,17 @@ Bench runs are runs of the top-level testbench, named by their plusargs.
      - The last-allocation hint is kept with the held operand.
      - fixed
      - ``+test=bank_hazards``, ``make model``
+   * - N1
+     - serious
+     - The write buffer's merge wrote a staged field through a part-select at
+       12 times the field number, which synthesis read as a write of zero. A
+       bucket whose newest write-back was still staged then read a stale
+       expected tag, and in-order descriptors were released as AHEAD (reorder
+       run on the netlist, first miss at cycle 868).
+     - Each field is selected by a constant index.
+     - fixed
+     - sign-off's mutant run (bench on the RTL as synthesis reads it),
+       ``+test=reorder``
 
 The first review also checked these and found them sound for the plan as it
 then stood: macro counts and word maps (40 macros at 48 windows, now 48 at
