@@ -69,7 +69,7 @@ $(addprefix signoff-rob_,$(LEVELS)): signoff-rob_%:
 # Each step runs on its own, so that one failure does not hide the others. The partitions' flows run
 # side by side before the top's.
 CI_STEPS = lock-check signoff-function synth layout-partitions layout-top check-floorplan checks \
-  checks-refuses check-floorplan-refuses early equiv
+  checks-refuses check-floorplan-refuses flat-timing flat-timing-refuses early equiv
 
 .PHONY: ci ci-steps layout-partitions check-floorplan
 ci-steps:

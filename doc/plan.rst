@@ -506,7 +506,11 @@ Scan and test
 
 Chains never mix clk and ring_clk, and no chain is longer than 1,000 flops.
 Each level has its own chains, and the flow swaps flops and stitches chains
-after the floorplan.
+after the floorplan. At the top the chains are stitched again once the clock
+tree stands, in the order of a walk through the tree, so that neighbours in a
+chain share a leaf or a low branch. Stitched by location alone, neighbours
+hung on branches that part near the root of a tree some 500 ps deep, and hold
+repair gave 4,703 delay cells to the scan inputs.
 
 ======== ========== ============== ================== ============================
 Level    Chains     clk, ring_clk  Top scan bits      Registers a clk chain
@@ -705,7 +709,11 @@ for it:
 - the strips beside the macro pin edges leave free sites near the
   hold-critical macro inputs,
 - hold repair may use the HB delay cells, which give more delay for their area
-  than buffers.
+  than buffers,
+- on the extracted wires, delay cells are taken off paths that miss setup
+  where the hold slack through them stays 45 ps above the margin. Earlier
+  stages pad paths, such as the top's output ports, whose hold comes out far
+  ahead once the tree is routed.
 
 Derived sizes and margins
 -------------------------
@@ -869,10 +877,22 @@ top         none         height from the bank row and the strips, width
                          twice the height
 =========== ============ =================================================
 
-Taps, clock tree, hold and timing repair add area after the floorplan, and
-the utilization targets leave room for them. The resulting outlines and the
-utilization after routing are taken from the layout run. For the 64-window
-bank, see the run record.
+Taps, clock tree, hold and timing repair add area after the floorplan, so
+the outline also counts an allowance for them, as a share of the synthesized
+cell area, and the routed partition lands near its target. We measured the
+shares on the 64-window partitions sized without it:
+
+=========== ============ ============ ============ ========== ===========
+Level       Synthesized  Routed cells Taps (um2)   Growth     Allowance
+            (um2)        (um2)
+=========== ============ ============ ============ ========== ===========
+bank        6,498.4      7,848.2      80.0         22.0%      22%
+tagger      2,535.8      2,971.0      42.3         18.8%      19%
+=========== ============ ============ ============ ========== ===========
+
+The floorplan check holds the synthesized cells, the allowance and the
+macros to the target within 0.5 points, and the cell-mix check holds the
+routed partition to -1 and +6 points of it.
 
 Port budgets
 ------------

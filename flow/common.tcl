@@ -213,6 +213,32 @@ proc repair_hold {margin} {
   set_dont_use $::delay_cells
 }
 
+# Hold repair at the tree and at global route pads paths whose hold comes out
+# far ahead once the wires are extracted, and the pads then cost setup: on the
+# first routed top, 683 delay cells stood ahead of output ports that kept 80 ps
+# of hold at FF and missed setup by 33 ps at SS. A delay cell on a path that
+# misses setup is taken out while the hold slack through it stays above the
+# margin by more than the slowest delay cell adds at FF.
+proc trim_delay_cells {margin} {
+  set reserve [expr {$margin + 45}]
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set removed 0
+  foreach name $names {
+    set pin [get_pins $name/Y]
+    if {[get_property $pin slack_max] < 0 && [get_property $pin slack_min] > $reserve} {
+      remove_buffers $name
+      incr removed
+    }
+  }
+  puts "hold: $removed delay cells taken off paths that miss setup"
+  return $removed
+}
+
 # MACRO CLOCK PINS
 
 # Takes the clock pins of every macro of a master off their nets, so the
@@ -409,13 +435,16 @@ proc spread_congested_cells {edges reach sites} {
 # ROUTING OVER PARTITIONS
 
 # Over a partition the top owns only the reserved M6 tracks, which nothing
-# else needs room beside, so they are not derated there.
-proc keep_tracks_over_blocks {layer} {
+# else needs room beside, so they are not derated there. The region reaches
+# over the halo, which holds no cells: gcells cut by a partition edge kept the
+# derate and became the bottleneck for wires over a partition's corner.
+proc keep_tracks_over_blocks {layer margin} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] \
-        [microns [$box xMax]] [microns [$box yMax]]] -layer $layer -adjustment 0
+      set_global_routing_region_adjustment [list [expr {[microns [$box xMin]] - $margin}] \
+        [expr {[microns [$box yMin]] - $margin}] [expr {[microns [$box xMax]] + $margin}] \
+        [expr {[microns [$box yMax]] + $margin}]] -layer $layer -adjustment 0
     }
   }
 }

@@ -22,7 +22,7 @@ dict for {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 if {$level eq "top"} {
-  keep_tracks_over_blocks M6
+  keep_tracks_over_blocks M6 $::record(macro_halo)
 }
 set_dont_use $barred_cells
 

@@ -35,6 +35,7 @@ write_spef $out/5_route.first.spef
 read_spef $out/5_route.first.spef
 set before [timing_figures]
 global_route -start_incremental
+trim_delay_cells $hold_margin
 repair_limits $slew_margin
 repair_timing -setup
 repair_hold $hold_margin

@@ -17,7 +17,10 @@ bank_timing         rob_bank    placement    -22.4      -0.085    -         -   
 route_first         rob_bank    6_final      +11.8      0         +17.3     0          0          5,671.5
 route_first         rob_tagger  6_final      +63.5      0         +15.4     0          0          2,956.7
 route_first         rob_top     6_final      +0.85      0         +16.3     0          0          9,236.5
+layout_close        rob_bank    6_final      +12.7      0         +17.5     0          0          7,788.1
+layout_close        rob_tagger  6_final      +7.5       0         +17.9     0          0          3,003.7
+layout_close        rob_top     6_final      -41.8      -0.22     +17.5     0          0          9,662.5
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
-reorder.rst.
+reorder.rst, layout_close.rst.

@@ -10,7 +10,7 @@ from collections import defaultdict
 # TARGETS
 
 UTILIZATION = {"bank": 0.58, "tagger": 0.64}
-OUTLINE_TOLERANCE = 0.005          # floorplan: netlist cells and macros over the core
+OUTLINE_TOLERANCE = 0.005          # floorplan: netlist cells, growth allowance and macros over the core
 PLACED_BELOW = 0.01                # placed: every cell, taps and repairs included
 PLACED_ABOVE = 0.06
 ROUTED_ABOVE = 0.10                # routed: the tree, hold and timing repairs on top
@@ -281,10 +281,11 @@ def check_utilization(report, design, settings, sizes, level, routed):
     target = UTILIZATION[level]
     x0, y0, x1, y1 = core_box(design)
     core = microns(design, x1 - x0) * microns(design, y1 - y0)
-    outline = (float(settings["netlist_cell_area"]) + float(settings["macro_area"])) / core
+    allowance = float(settings.get("area_allowance", 0.0))
+    outline = (float(settings["netlist_cell_area"]) + allowance + float(settings["macro_area"])) / core
     report.check(abs(outline - target) <= OUTLINE_TOLERANCE,
                  f"outline utilization {100 * outline:.1f}% against {100 * target:.0f}% "
-                 f"(within {100 * OUTLINE_TOLERANCE:.1f} points)")
+                 f"with {allowance:.1f} um2 allowed for growth (within {100 * OUTLINE_TOLERANCE:.1f} points)")
     area = 0.0
     for master, _, _, _ in design["components"].values():
         if master.startswith(("FILLER", "DECAP")):
@@ -293,9 +294,11 @@ def check_utilization(report, design, settings, sizes, level, routed):
         area += width * height
     placed = area / core
     above = ROUTED_ABOVE if routed else PLACED_ABOVE
-    report.check(target - PLACED_BELOW <= placed <= target + above,
+    # Before the tree and the repairs the allowance is still free.
+    below = PLACED_BELOW if routed else PLACED_BELOW + allowance / core
+    report.check(target - below <= placed <= target + above,
                  f"{'routed' if routed else 'placed'} utilization {100 * placed:.1f}% against {100 * target:.0f}% "
-                 f"(-{100 * PLACED_BELOW:.0f} to +{100 * above:.0f} points)")
+                 f"(-{100 * below:.1f} to +{100 * above:.0f} points)")
 
 
 def macro_boxes(design, sizes, masters):
@@ -347,8 +350,8 @@ def check_macros(report, design, sizes, pin_left, level):
     if level == "bank":
         expected = [n for n in boxes if "expected" in n]
         slots = [n for n in boxes if "slot" in n]
-        report.check(len(expected) == 2 and len(slots) == 6,
-                     f"bank holds 2 expected-tag and 6 slot macros ({len(expected)}, {len(slots)})")
+        report.check(len(expected) == 2 and len(slots) == 8,
+                     f"bank holds 2 expected-tag and 8 slot macros ({len(expected)}, {len(slots)})")
         for name in expected:
             report.check(facing(name) == "east" and boxes[name][0] - x0 < MACRO_EDGE,
                          f"{name} on the west edge with pins facing east")

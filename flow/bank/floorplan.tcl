@@ -1,7 +1,9 @@
 # OUTLINE
 # The slot macros fill the east edge in two stacks around the output pins, so
 # they set the height. The width gives the target utilization with every flop
-# counted as a scan flop.
+# counted as a scan flop, and with the growth that the tree, hold and timing
+# repair and the taps add after the floorplan (measured on the last routed bank)
+# counted in.
 
 set expected [find_macros $macro_master $expected_macros]
 set slots [find_macros $macro_master $slot_macros]
@@ -10,7 +12,8 @@ set macro_width [microns [$macro getWidth]]
 set macro_height [microns [$macro getHeight]]
 
 lassign [netlist_areas] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set allowance [expr {$growth * $cell_area}]
+set core_area [expr {($cell_area + $allowance + $macro_area) / $utilization}]
 set core_height [snap_up [expr {[llength $slots] * $macro_height + $pin_band}] $macro_step_y]
 set core_width [snap_up [expr {$core_area / $core_height}] $macro_step_x]
 
@@ -22,10 +25,11 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 reserve_m6_tracks
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.1f x %.1f um (%.1f um2, target %.0f%%)" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $utilization}]]
+puts [format "outline: cells %.1f um2, allowance %.1f um2, macros %.1f um2, core %.1f x %.1f um (%.1f um2, target %.0f%%)" \
+  $cell_area $allowance $macro_area $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $utilization}]]
 set ::record(utilization) $utilization
 set ::record(netlist_cell_area) $cell_area
+set ::record(area_allowance) $allowance
 set ::record(macro_area) $macro_area
 set ::record(macro_halo) $macro_halo
 

@@ -18,10 +18,12 @@ set pair_width [snap_up [expr {2 * $macro_width + $pair_channel}] $macro_step_x]
 
 # OUTLINE
 # The macro row sets the width, and the height gives the target utilization
-# with every flop counted as a scan flop.
+# with every flop counted as a scan flop and the later growth counted in, as
+# in the bank.
 
 lassign [netlist_areas] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set allowance [expr {$growth * $cell_area}]
+set core_area [expr {($cell_area + $allowance + $macro_area) / $utilization}]
 set core_width [expr {[dict size $lanes] * $pair_width}]
 set core_height [snap_up [expr {max($core_area / $core_width, $macro_height + 10)}] $row_height]
 
@@ -33,10 +35,11 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 reserve_m6_tracks
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.1f x %.1f um (%.1f um2, target %.0f%%)" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $utilization}]]
+puts [format "outline: cells %.1f um2, allowance %.1f um2, macros %.1f um2, core %.1f x %.1f um (%.1f um2, target %.0f%%)" \
+  $cell_area $allowance $macro_area $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $utilization}]]
 set ::record(utilization) $utilization
 set ::record(netlist_cell_area) $cell_area
+set ::record(area_allowance) $allowance
 set ::record(macro_area) $macro_area
 set ::record(macro_halo) $macro_halo
 

@@ -2,6 +2,7 @@ set design rob_tagger
 
 # FLOORPLAN
 set utilization 0.64
+set growth 0.19                         ;# tree, hold and timing repair and taps, share of the netlist cell area
 set core_margin_x 1.296                 ;# 24 sites, a whole number of M5 pitches
 set core_margin_y 2.16                  ;# 8 rows, on the macro grid
 set macro_step_x 0.432                  ;# sites and M5 tracks

@@ -23,7 +23,7 @@ set max_routing_layer M7
 set routing_adjustments {M2-M7 0.25}
 
 # PLACEMENT
-set place_density 0.6
+set place_density 0.5                   ;# at 0.6 the ingress and egress kept 2 to 7 tracks over
 set routability_target 0.9              ;# cells swell until routes fill 90% of the capacity
 set macro_master fakeregfile_128x64     ;# none at this level
 set pin_side_reserve 4.32
