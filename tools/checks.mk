@@ -136,6 +136,74 @@ check-x-refuses:
 	  || { cat $(CHECKS_BUILD)/cases/x_top/sim.log; exit 1; }
 	@echo "check-x-after-reset refuses tests/cases/check_x_top.sv: $$(grep -m 1 'fp_link_up x' $(CHECKS_BUILD)/cases/x_top/sim.log)"
 
+# FLAT TIMING
+# One session for each mode and corner reads every level's routed netlist and
+# extraction, with each partition's SPEF under each of its instances. The skew
+# limits bind at the slow corner, and the fast one is only reported.
+FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
+FLAT_MODES = func shift
+FLAT_CORNERS = ss ff
+FLAT_SKEW_CORNERS = ss
+FLAT_SKEW_LIMIT_PS = 120
+FLAT_PARTITION_SKEW_LIMIT_PS = 60
+FLAT_THREADS ?= 4
+
+flat_netlists = $(foreach level,$(LEVELS),$(FLAT_BUILD)/netlists/rob_$(level).v)
+flat_spef = $(call check_layout,$(1),6_final.spef)
+flat_inputs = $(flat_netlists) $(foreach level,$(LEVELS),$(call flat_spef,$(level))) \
+  $(foreach mode,$(FLAT_MODES),constraints/rob_top.$(mode).sdc)
+
+$(FLAT_BUILD)/netlists/rob_%.v: $(CURDIR)/build/%/pnr/6_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	DATABASE=$< NETLIST=$@ $(PNR) -threads 1 -exit scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	  || { cat $(@:.v=.log); exit 1; }
+
+# Times mode $(1) at corner $(2) into log $(3); $(4) adds or replaces
+# variables of the run.
+define flat_timing_run
+mkdir -p $(dir $(3)) && env MODE=$(1) CORNER=$(2) SDC=$(CURDIR)/constraints/rob_top.$(1).sdc TOP=rob_top \
+  NETLISTS="$(flat_netlists)" TOP_SPEF=$(call flat_spef,top) \
+  PARTITION_SPEFS="$(foreach part,$(PNR_PARTITIONS),rob_$(part)=$(call flat_spef,$(part)))" \
+  SKEW_CORNERS="$(FLAT_SKEW_CORNERS)" SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
+  PARTITION_SKEW_LIMIT_PS=$(FLAT_PARTITION_SKEW_LIMIT_PS) $(4) \
+  $(PNR) -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(3) 2>&1; status=$$?; \
+  grep -E '^(flat |FAIL|FLAT)' $(3); [ $$status -eq 0 ] && tail -n 1 $(3) | grep -q '^FLAT TIMING PASS'
+endef
+
+.PHONY: flat-timing flat-timing-refuses
+flat-timing: $(flat_inputs)
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  ( $(call flat_timing_run,$$mode,$$corner,$(FLAT_BUILD)/$${mode}_$${corner}.log) ) || failed=1; \
+	done; done; [ $$failed -eq 0 ]
+
+# Runs case $(1) in functional mode at the slow corner with variables $(2),
+# and passes only when the check fails there with message $(3).
+define flat_timing_refuse
+@if ( $(call flat_timing_run,func,ss,$(FLAT_BUILD)/cases/$(1).log,$(2)) ) > /dev/null; then \
+  echo "flat-timing passed case $(1)"; exit 1; fi
+@grep -q '$(3)' $(FLAT_BUILD)/cases/$(1).log || { echo "flat-timing failed case $(1) without '$(3)'"; \
+  tail -n 20 $(FLAT_BUILD)/cases/$(1).log; exit 1; }
+@echo "flat-timing refuses $(1): $$(grep -m 1 '$(3)' $(FLAT_BUILD)/cases/$(1).log)"
+endef
+
+# A copy of the top with u_bank2's clock pin behind two delay cells, once
+# with parasitics for the new nets and once with the top's own SPEF, which
+# lacks them. Then a partition limit below the banks' skew, and a bank SPEF
+# that is not there.
+flat_late = $(FLAT_BUILD)/cases/late_clock
+flat_late_netlists = $(filter-out %/rob_top.v,$(flat_netlists)) $(flat_late).v
+
+$(flat_late).v: $(FLAT_BUILD)/netlists/rob_top.v $(call flat_spef,top) tests/cases/late_clock.py
+	@mkdir -p $(dir $@)
+	$(CHECKS_PYTHON) tests/cases/late_clock.py --netlist $< --spef $(call flat_spef,top) \
+	  --instance u_bank2 --pin clk --cells 2 --cell HB4xp67_ASAP7_75t_R --out $(flat_late)
+
+flat-timing-refuses: $(flat_inputs) $(flat_late).v
+	$(call flat_timing_refuse,late_clock,NETLISTS="$(flat_late_netlists)" TOP_SPEF=$(flat_late).spef,FAIL clk skew across the hierarchy)
+	$(call flat_timing_refuse,bare_chain,NETLISTS="$(flat_late_netlists)",loaded nets have no parasitics)
+	$(call flat_timing_refuse,tight_limit,PARTITION_SKEW_LIMIT_PS=40,FAIL clk skew inside u_bank0)
+	$(call flat_timing_refuse,missing_spef,PARTITION_SPEFS="rob_bank=$(FLAT_BUILD)/cases/none.spef rob_tagger=$(call flat_spef,tagger)",is missing or empty)
+
 # ALL OWN CHECKS
 .PHONY: checks checks-refuses
 checks: check-scan check-x-after-reset check-cells

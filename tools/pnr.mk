@@ -174,36 +174,3 @@ check-floorplan-refuses:
 
 .PHONY: FORCE
 FORCE:
-
-# FLAT TIMING
-# Every level's routed netlist with its own parasitics in one session, once a
-# mode. Absolute paths keep make from redoing the layouts first.
-FLAT_MODES = func shift
-
-$(CURDIR)/build/%/flat/6_final.v: $(CURDIR)/build/%/pnr/6_final.odb scripts/write_netlist.tcl
-	@mkdir -p $(dir $@)
-	DATABASE=$< NETLIST=$@ $(PNR) -threads 1 -exit scripts/write_netlist.tcl > $(dir $@)netlist.log 2>&1 \
-	  || { cat $(dir $@)netlist.log; exit 1; }
-
-flat_netlists = $(foreach level,$(LEVELS),$(CURDIR)/build/$(level)/flat/6_final.v)
-
-# Runs the flat timing of every mode with log folder $(1) and the environment $(2).
-define flat_timing_run
-mkdir -p $(1) && for mode in $(FLAT_MODES); do \
-  env BUILD=$(CURDIR)/build MODE=$$mode $(2) $(PNR) -threads $(PNR_THREADS) -exit scripts/flat_timing.tcl \
-    > $(1)/$$mode.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|flat|FLAT)' $(1)/$$mode.log; \
-  [ $$status -eq 0 ] && tail -n 1 $(1)/$$mode.log | grep -q '^FLAT TIMING PASS' || exit 1; done
-endef
-
-.PHONY: flat-timing flat-timing-refuses
-flat-timing: $(flat_netlists)
-	@$(call flat_timing_run,build/flat_timing,)
-
-# The same layouts with bank 0's cells a third slower, so that its registers
-# trail the rest of the hierarchy by more than the limit.
-flat-timing-refuses: $(flat_netlists)
-	@mkdir -p build/checks/cases
-	@if ( $(call flat_timing_run,build/checks/cases/flat_timing,EXTRA_SDC=$(CURDIR)/tests/cases/flat_timing_slow_bank.sdc) ) \
-	  > build/checks/cases/flat_timing.log 2>&1; then echo "flat-timing passed tests/cases/flat_timing_slow_bank.sdc"; exit 1; fi
-	@grep -q '^FAIL flat .* all ' build/checks/cases/flat_timing.log || { cat build/checks/cases/flat_timing.log; exit 1; }
-	@echo "flat-timing refuses tests/cases/flat_timing_slow_bank.sdc: $$(grep -m 1 '^FAIL flat' build/checks/cases/flat_timing.log)"
