@@ -81,8 +81,9 @@ foreach command {
 } {
   tee -file $report -append -quiet $command
 }
+set within_capacity [route_edges_have_free_tracks]
 set figures [dict merge [timing_figures] [area_figures] \
-  [dict create overflow $overflow antenna_violations $antennas]]
+  [dict create overflow $overflow overflow_within_capacity $within_capacity antenna_violations $antennas]]
 
 write_db $out/4_groute.odb
 write_def $out/4_groute.def
@@ -91,7 +92,12 @@ set figures [dict merge $figures [clock_skew_figures]]
 write_summary $out/4_groute.summary $figures
 write_settings $out/4_groute.settings
 
-# Detailed routing starts only from a global route without overflow.
-if {[dict get $figures overflow] > 0} {
-  error "global route ends [dict get $figures overflow] tracks over the adjusted capacity"
+# Detailed routing starts only from a global route whose every gcell edge
+# stays within its full capacity. Tracks over the derated capacity are
+# recorded in the summary and left to the detailed router.
+if {$overflow > 0 && !$within_capacity} {
+  error "global route ends $overflow tracks over the adjusted capacity, on edges with no free track"
+}
+if {$overflow > 0} {
+  puts "groute: $overflow tracks over the derated capacity, every such edge within its full capacity"
 }

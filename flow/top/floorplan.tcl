@@ -251,11 +251,14 @@ proc master_pin_span {inst ports} {
   return [list [microns $low] [microns $high]]
 }
 
+# The tagger returns a 10-bit bucket a lane, and the top adds the lane number.
 for {set lane 0} {$lane < 4} {incr lane} {
-  set ports [concat \
+  set shared [concat \
     [lane_bits tag_req_key $lane 128] [lane_bits tag_req_valid $lane 1] [lane_bits tag_rsp_valid $lane 1] \
-    [lane_bits tag_rsp_bucket $lane 12] [lane_bits tag_rsp_tag $lane 12]]
-  pins_on_side north $ports [master_pin_span $tagger $ports]
+    [lane_bits tag_rsp_tag $lane 12]]
+  set ports [concat $shared [lane_bits tag_rsp_bucket $lane 12]]
+  set tagger_pins [concat $shared [lane_bits tag_rsp_bucket $lane 10]]
+  pins_on_side north $ports [master_pin_span $tagger $tagger_pins]
 }
 pins_on_side west {fp_*} [list $core_bottom [expr {$tagger_y - $partition_halo}]]
 pins_on_side east {enq_*} [list $bank_y [expr {$bank_y + $bank_height}]]
