@@ -60,16 +60,34 @@ signoff: layout
 	$(MAKE) --no-print-directory signoff-rob_bank
 	$(MAKE) --no-print-directory signoff-rob_tagger
 	$(MAKE) --no-print-directory signoff-rob_top
-	$(MAKE) --no-print-directory checks check-floorplan
+	$(MAKE) --no-print-directory checks check-floorplan check-layout flat-timing
 
 $(addprefix signoff-rob_,$(LEVELS)): signoff-rob_%:
 	$(SIGNOFF) run signoff/rob_$*.toml -j $(SIGNOFF_CORES)
 
+# LAYOUT SUMMARIES
+# Each level's final layout meets timing at SS and FF and routes clean, unless signoff/pending lists the
+# miss. The refusal case holds a summary with negative slack, router violations and no grid figure.
+.PHONY: check-layout check-layout-refuses $(addprefix check-layout-,$(LEVELS))
+check-layout: $(addprefix check-layout-,$(LEVELS))
+
+$(addprefix check-layout-,$(LEVELS)): check-layout-%:
+	python3 scripts/check_layout.py --design rob_$* --summary build/$*/pnr/6_final.summary --pending signoff/pending
+
+check-layout-refuses:
+	@mkdir -p build/checks/cases
+	@if python3 scripts/check_layout.py --design rob_bank --summary tests/cases/check_layout_bad.summary \
+	  --pending signoff/pending > build/checks/cases/layout.log 2>&1; then \
+	  echo "check-layout passed tests/cases/check_layout_bad.summary"; exit 1; fi
+	@for says in 'FAIL setup_wns_ss_ps' 'FAIL router_violations' 'FAIL grid_faults missing'; do \
+	  grep -q "^$$says" build/checks/cases/layout.log || { cat build/checks/cases/layout.log; exit 1; }; done
+	@echo "check-layout refuses tests/cases/check_layout_bad.summary:"; grep '^FAIL' build/checks/cases/layout.log
+
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, so that one failure does not hide the others. The partitions' flows run
 # side by side before the top's.
-CI_STEPS = lock-check signoff-function synth layout-partitions layout-top check-floorplan checks \
-  checks-refuses check-floorplan-refuses flat-timing flat-timing-refuses early equiv
+CI_STEPS = lock-check signoff-function synth layout-partitions layout-top check-layout check-floorplan checks \
+  checks-refuses check-floorplan-refuses check-layout-refuses flat-timing flat-timing-refuses early equiv
 
 .PHONY: ci ci-steps layout-partitions check-floorplan
 ci-steps:
