@@ -67,7 +67,8 @@ Delay cell area           0.95%     1.00%     3.57%     3.61%     4.54%        1
 clk skew SS, own (ps)     30.7      24.8      9.9       16.0      53.8         43.9
 ========================= ========= ========= ========= ========= ============ ============
 
-Flat timing (``make flat-timing``) on all final netlists and parasitics reads
+Flat timing (the first version of ``make flat-timing``, which left macro clock
+pins out and was since replaced) on all final netlists and parasitics reads
 a setup WNS of -36.0 ps at SS and a hold WNS of +11.3 ps at FF in functional
 mode. The clk skew across the hierarchy is 50.3 ps at SS and 42.2 ps at FF,
 and inside a partition at most 24.8 ps. The shift mode meets setup by
