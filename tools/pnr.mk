@@ -65,7 +65,15 @@ build/$(1)/pnr/2_place.png: build/$(1)/pnr/2_place.odb flow/picture.tcl
 	mkdir -p doc/images
 	$(PNR_SCALE) build/$(1)/pnr/2_place.png -resize 800x600 doc/images/$(1)_place.png
 
-.PHONY: floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
+build/$(1)/pnr/6_final.png: build/$(1)/pnr/6_final.odb flow/picture.tcl
+	cd build/$(1)/pnr && QT_QPA_PLATFORM=offscreen DEF=6_final.def IMAGE=6_final.png IMAGE_RESOLUTION=0.16 ROUTED=1 \
+	  $(if $(pnr_abstract_names_$(1)),ABSTRACTS="$(pnr_abstract_names_$(1))") \
+	  $(PNR_VIEWER) -exit -no_splash $(CURDIR)/flow/picture.tcl > picture_final.log 2>&1
+	mkdir -p doc/images
+	$(PNR_SCALE) build/$(1)/pnr/6_final.png -resize 800x600 doc/images/$(1)_route.png
+
+.PHONY: floorplan-$(1) place-$(1) picture-$(1) picture-route-$(1) check-floorplan-$(1)
+picture-route-$(1): build/$(1)/pnr/6_final.png
 floorplan-$(1): build/$(1)/pnr/1_floorplan.odb
 place-$(1): build/$(1)/pnr/2_place.odb
 picture-$(1): build/$(1)/pnr/2_place.png
