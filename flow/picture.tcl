@@ -17,9 +17,15 @@ read_def $::env(DEF)
 # straps would hide the placement. Cells are drawn only above a few pixels,
 # so the picture is taken at a fixed resolution and scaled down afterwards.
 
+# A routed layout shows its signal and clock wires on M2 to M6 over the cells.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6 V7 M8 M9 V8 V9 Pad} {
+if {[info exists ::env(ROUTED)]} {
+  set hidden {M1 V1 M8 M9 V8 V9 Pad}
+} else {
+  set hidden {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6 V7 M8 M9 V8 V9 Pad}
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+foreach layer $hidden {
   lappend options -display_option [list "Layers/$layer" false]
 }
-lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
 save_image {*}$options -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE)
