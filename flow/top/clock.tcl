@@ -58,8 +58,10 @@ proc chain_head_net {net} {
   return ""
 }
 
-# Pin on the net of the last flop's QN through which the chain reaches its
-# scan_out port: the port itself or the input of the first buffer to it.
+# Pin through which the chain reaches its scan_out port: the port itself or
+# the input of a buffer to it. The walk back stops at a wire that also feeds
+# other loads, since repair may share a buffer of the last flop's output
+# between the port and functional logic, and those loads stay where they are.
 proc chain_tail_pin {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set pin $bterm
@@ -75,6 +77,9 @@ proc chain_tail_pin {port} {
       error "no driver behind $port"
     }
     if {[[$driver getMTerm] getName] eq "QN"} {
+      return $pin
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
       return $pin
     }
     set pin [[$driver getInst] findITerm A]
