@@ -83,11 +83,17 @@ check-layout-refuses:
 	  grep -q "^$$says" build/checks/cases/layout.log || { cat build/checks/cases/layout.log; exit 1; }; done
 	@echo "check-layout refuses tests/cases/check_layout_bad.summary:"; grep '^FAIL' build/checks/cases/layout.log
 
+# EQUIVALENCE OF THE LAST NETLISTS
+# Each level's netlist written from its routed layout, against the RTL.
+.PHONY: equiv-final
+equiv-final:
+	$(MAKE) --no-print-directory equiv $(foreach level,$(LEVELS),equiv_netlist_$(level)=$(FLAT_BUILD)/netlists/rob_$(level).v)
+
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, so that one failure does not hide the others. The partitions' flows run
 # side by side before the top's.
 CI_STEPS = lock-check signoff-function synth layout-partitions layout-top check-layout check-floorplan checks \
-  checks-refuses check-floorplan-refuses check-layout-refuses flat-timing flat-timing-refuses early equiv
+  checks-refuses check-floorplan-refuses check-layout-refuses flat-timing flat-timing-refuses early equiv-final
 
 .PHONY: ci ci-steps layout-partitions check-floorplan
 ci-steps:
