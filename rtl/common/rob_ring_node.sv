@@ -226,12 +226,26 @@ module rob_ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_reset_n) begin
+  // CHECKS
+  // The check starts after the first reset, since a two-state simulation
+  // begins with random flops.
+  // synthesis translate_off
+  bit checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && ring_reset_n) begin
       assert (!(ring_state == RING_SEND_DATA && forward_word))
         else $error("rob_ring_node: ring word arrived while the response data word was sent");
     end
   end
+  // synthesis translate_on
 
   // CROSSINGS
   rob_sync u_request_sync (
