@@ -6,7 +6,8 @@ chain ends. The architecture times scan ports in shift mode only, so in
 functional mode the top's scan ports now keep a bound of one whole period
 with no outside delay (constraints/rob_top.func.sdc). The tagger now returns
 a 10-bit bucket hash a lane and the top adds the lane number, which moved the
-tagger's north pins. Every level was then laid out again from commit d49a224.
+tagger's north pins. Every level was then laid out again from commit d49a224,
+and the top once more from commit e0c52a7 after the restitch fault below.
 
 Causes and fixes
 ----------------
@@ -21,6 +22,17 @@ Causes and fixes
 
       groute: 3 tracks over the derated capacity, every such edge within its full capacity
 
+- Sign-off's equivalence check of the top found 116 registers, ring_out_valid
+  and the tagger's reset pin differing between the synthesized and the final
+  netlist. The restitch along the clock tree walked back from each scan_out
+  port through buffers to the chain's last flop and moved the first buffer's
+  input to the new chain end. Repair had shared such a buffer chain between
+  scan_out and the tagger's reset inverter, so the reset came to follow an
+  ingress flop. The walk now stops at a wire with other loads, and CI proves
+  each level's final netlist equal to the RTL.
+
+      fail registers: 116 of 15373 registers' next states differ from the synthesised netlist
+
 Results
 -------
 
@@ -29,12 +41,12 @@ Flow timing at SS with 851 ps and hold at FF, on extracted parasitics.
 =============================== ========== ========== ==========
 Figure                          rob_bank   rob_tagger rob_top
 =============================== ========== ========== ==========
-Setup WNS SS (ps)               +12.7      +20.6      +0.6
+Setup WNS SS (ps)               +12.7      +20.6      +0.1
 Hold WNS FF (ps)                +17.5      +17.5      +17.3
 Overflow over derated capacity  0          0          3
 Router violations               0          0          0
 Utilization                     57.7%      63.7%      47.8%
-Delay cell area                 1.0%       3.7%       0.9%
+Delay cell area                 1.0%       3.7%       0.6%
 SLVT share of cells             20.6%      3.9%       12.7%
 =============================== ========== ========== ==========
 
@@ -44,9 +56,9 @@ parasitics:
 =============================== ============ ============ ============ ============
 Figure                          func SS      func FF      shift SS     shift FF
 =============================== ============ ============ ============ ============
-Setup WNS (ps)                  +1.0         +124.1       +594.6       +729.8
+Setup WNS (ps)                  -0.2         +128.9       +593.0       +729.1
 Hold WNS (ps)                   +32.9        +17.3        +32.9        +17.3
-clk skew across hierarchy (ps)  96.9         59.3         96.9         59.3
+clk skew across hierarchy (ps)  100.6        61.7         100.6        61.7
 clk skew in a bank (ps)         51.9         37.6         51.9         37.6
 clk skew in the tagger (ps)     50.4         32.1         50.4         32.1
 =============================== ============ ============ ============ ============

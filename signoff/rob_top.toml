@@ -155,12 +155,6 @@ modes = ["func"]
 reason = "asynchronous ring reset from outside, taken into ring_clk by a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops are links of their scan chains, and the tester holds both resets inactive"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_registers.u_node.request_write*", "u_registers.u_node.request_address*"]
 reason = "ring request words, held from the request until the acknowledge returns, loaded into clk on the synchronized request"

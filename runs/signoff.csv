@@ -1,0 +1,35 @@
+name,figure,value
+rob_bank,bench_cut_through_cycles,10
+rob_bank,bench_descriptors_per_kcycle,4000
+rob_bank,bench_reorder_descriptors_per_kcycle,3574
+rob_bank,bench_tag_latency_cycles,2
+rob_bank,cell_area_um2,7788.13
+rob_bank,core_area_um2,18517.8
+rob_bank,die_area_um2,19559.1
+rob_bank,excepted_endpoints,248
+rob_bank,exceptions,10
+rob_bank,hold_slack_ns,0.017206
+rob_bank,max_delays_ns,0.851
+rob_bank,period_ns,0.851
+rob_bank,power_mw,110.346
+rob_bank,setup_slack_ns,0.002222
+rob_bank,synth_cells,45602
+rob_bank,timed_endpoints,29866
+rob_bank,wire_length_um,474937
+rob_tagger,bench_cut_through_cycles,10
+rob_tagger,bench_descriptors_per_kcycle,4000
+rob_tagger,bench_reorder_descriptors_per_kcycle,3574
+rob_tagger,bench_tag_latency_cycles,2
+rob_tagger,cell_area_um2,2960.85
+rob_tagger,core_area_um2,8241.32
+rob_tagger,die_area_um2,8946.75
+rob_tagger,excepted_endpoints,184
+rob_tagger,exceptions,10
+rob_tagger,hold_slack_ns,0.017382
+rob_tagger,max_delays_ns,0.851
+rob_tagger,period_ns,0.851
+rob_tagger,power_mw,86.5104
+rob_tagger,setup_slack_ns,0.03199
+rob_tagger,synth_cells,15716
+rob_tagger,timed_endpoints,16034
+rob_tagger,wire_length_um,112658
