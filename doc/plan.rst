@@ -979,10 +979,12 @@ port buffer and a wire of up to about 60 um.
 The tagger's response register also feeds its own write buffer, and layout
 must split that net to keep the output path inside 285 ps.
 
-The scan ports of the partitions are wired straight to the top's scan ports,
-which get half of their clock period outside the block (425 ps for the clk
-chains in functional mode, 5 ns otherwise). The same 100 ps rule gives the
-partitions 525 ps in functional mode and 5.1 ns in shift mode.
+The scan ports of the partitions are wired straight to the top's scan ports.
+The architecture times scan data in shift mode only, where the top's scan
+ports get 5 ns outside the block. In functional mode they keep a bound of one
+whole period with nothing outside, because the tagger's chain ends lie
+270 um from the top's south edge (``runs/layout_final.rst``). The partitions
+keep 525 ps in functional mode and 5.1 ns in shift mode.
 
 Ring and hold
 ~~~~~~~~~~~~~
@@ -1056,3 +1058,10 @@ Summary
      - port buffer
      - 5,100
      - 5,100
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1835037, after the first whole sign-off runs of
+every level. From there on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message.
