@@ -7,8 +7,9 @@ def = "build/top/pnr/final.def"
 gds = "build/top/pnr/final.gds"
 
 # PORT BUDGETS
-# The locked budgets cover functional mode. Shift mode keeps the same port timing, scan ports get half
-# of their clock period outside the block, and every port has the same driver and load.
+# The locked budgets cover functional mode. Shift mode keeps the same port timing, and every port has the
+# same driver and load. Scan ports carry data in shift mode only, with 5 ns outside the block, and keep a
+# one-period bound with nothing outside in functional mode.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -93,8 +94,8 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.425]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_*"
