@@ -20,7 +20,16 @@ route_first         rob_top     6_final      +0.85      0         +16.3     0   
 layout_close        rob_bank    6_final      +12.7      0         +17.5     0          0          7,788.1
 layout_close        rob_tagger  6_final      +7.5       0         +17.9     0          0          3,003.7
 layout_close        rob_top     6_final      -41.8      -0.22     +17.5     0          0          9,662.5
+layout_final        rob_bank    6_final      +12.7      0         +17.5     0          0          7,788.1
+layout_final        rob_tagger  6_final      +20.6      0         +17.5     0          0          2,960.8
+layout_final        rob_top     6_final      -0.2       -0.0002   +12.2     9 (a)      0          9,845.9
+signoff_final       rob_bank    sign-off     +2.2       0         +17.2     -          0          7,788.1
+signoff_final       rob_tagger  sign-off     +32.0      0         +17.4     -          0          2,960.8
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
-reorder.rst, layout_close.rst.
+reorder.rst, layout_close.rst, signoff_first.rst, layout_final.rst,
+signoff_final.rst.
+
+(a) Tracks over the derated capacity, every such gcell edge within its full
+capacity.
