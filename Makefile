@@ -41,11 +41,7 @@ early: $(addprefix early-rob_,$(LEVELS))
 
 .PHONY: $(addprefix early-rob_,$(LEVELS))
 $(addprefix early-rob_,$(LEVELS)): early-rob_%: build/%/synth/netlist.v
-	$(SIGNOFF) run signoff/rob_$*.toml --early $(call early_input,$*) -j $(SIGNOFF_CORES) $(early_only_$*)
-
-# The top's early run leaves out its sdc check, which fails on the scan ports' func-mode budget of [0, 0] ns
-# (the command takes no budget of zero); the item is open in signoff/pending until that budget is redrawn.
-early_only_top = --only lock,placement,constrained,exceptions
+	$(SIGNOFF) run signoff/rob_$*.toml --early $(call early_input,$*) -j $(SIGNOFF_CORES)
 
 # FUNCTION
 # Bench, coverage and mutants at every level, each partition judged where it stands in the top.

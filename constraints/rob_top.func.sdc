@@ -60,7 +60,8 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # SCAN
 # Scan ports carry data only in shift mode, whose SDC gives them their budgets. Here they keep a bound of one
-# whole period with nothing outside the block, since the tagger's chain ends lie 270 um from the south edge.
+# period less 10 ps outside the block (the sign-off check takes no budget of zero), since the tagger's chain
+# ends lie 270 um from the south edge.
 # Chains 19, 29, 39, 49, 59 and 65 are the ring_clk chains of the top, the banks and the tagger.
 set core_scan_in {}
 set core_scan_out {}
@@ -75,9 +76,9 @@ for {set chain 0} {$chain < 66} {incr chain} {
         lappend core_scan_out scan_out\[$chain\]
     }
 }
-set_input_delay {*}$core -max 0 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 10 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 10 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring -max 5000 [get_ports $ring_scan_in]
 set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]

@@ -9,7 +9,7 @@ gds = "build/top/pnr/final.gds"
 # PORT BUDGETS
 # The locked budgets cover functional mode. Shift mode keeps the same port timing, and every port has the
 # same driver and load. Scan ports carry data in shift mode only, with 5 ns outside the block, and keep a
-# one-period bound with nothing outside in functional mode.
+# bound of one period less 10 ps in functional mode (the SDC writes 10 ps; the budget asks at least 5 ps).
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -94,8 +94,8 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.005]
+output_ns = [0.0, 0.005]
 
 [[timing.port]]
 name = "scan_*"
