@@ -140,7 +140,17 @@ check-x-refuses:
 # One session for each mode and corner reads every level's routed netlist and
 # extraction, with each partition's SPEF under each of its instances. The skew
 # limits bind at the slow corner, and the fast one is only reported.
+# REVISION=eco times the next stepping's revision under its constraints.
+REVISION ?= base
+ifeq ($(REVISION),eco)
+FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_eco
+flat_dir = $(call eco_dir,$(1))
+flat_sdc = build/top/eco/$(1).sdc
+else
 FLAT_BUILD = $(CHECKS_BUILD)/flat_timing
+flat_dir = $(final_dir_$(1))
+flat_sdc = constraints/rob_top.$(1).sdc
+endif
 FLAT_MODES = func shift
 FLAT_CORNERS = ss ff
 FLAT_SKEW_CORNERS = ss
@@ -149,11 +159,11 @@ FLAT_PARTITION_SKEW_LIMIT_PS = 60
 FLAT_THREADS ?= 4
 
 flat_netlists = $(foreach level,$(LEVELS),$(FLAT_BUILD)/netlists/rob_$(level).v)
-flat_spef = $(call check_layout,$(1),6_final.spef)
+flat_spef = $(CURDIR)/$(call flat_dir,$(1))/6_final.spef
 flat_inputs = $(flat_netlists) $(foreach level,$(LEVELS),$(call flat_spef,$(level))) \
-  $(foreach mode,$(FLAT_MODES),constraints/rob_top.$(mode).sdc)
+  $(foreach mode,$(FLAT_MODES),$(call flat_sdc,$(mode)))
 
-$(FLAT_BUILD)/netlists/rob_%.v: $(CURDIR)/build/%/pnr/6_final.odb scripts/write_netlist.tcl
+$(FLAT_BUILD)/netlists/rob_%.v: $$(CURDIR)/$$(call flat_dir,$$*)/6_final.odb scripts/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	DATABASE=$< NETLIST=$@ $(PNR) -threads 1 -exit scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
 	  || { cat $(@:.v=.log); exit 1; }
@@ -161,7 +171,7 @@ $(FLAT_BUILD)/netlists/rob_%.v: $(CURDIR)/build/%/pnr/6_final.odb scripts/write_
 # Times mode $(1) at corner $(2) into log $(3); $(4) adds or replaces
 # variables of the run.
 define flat_timing_run
-mkdir -p $(dir $(3)) && env MODE=$(1) CORNER=$(2) SDC=$(CURDIR)/constraints/rob_top.$(1).sdc TOP=rob_top \
+mkdir -p $(dir $(3)) && env MODE=$(1) CORNER=$(2) SDC=$(CURDIR)/$(call flat_sdc,$(1)) TOP=rob_top \
   NETLISTS="$(flat_netlists)" TOP_SPEF=$(call flat_spef,top) \
   PARTITION_SPEFS="$(foreach part,$(PNR_PARTITIONS),rob_$(part)=$(call flat_spef,$(part)))" \
   SKEW_CORNERS="$(FLAT_SKEW_CORNERS)" SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \

@@ -26,5 +26,6 @@ boxes_top = rob_bank rob_tagger
 include tools/synth.mk
 include tools/equiv.mk
 -include tools/pnr.mk
+-include tools/eco.mk
 -include tools/sim.mk
 -include tools/checks.mk
