@@ -56,7 +56,7 @@ $(addprefix signoff-function-rob_,$(LEVELS)): signoff-function-rob_%:
 # Every level from a clean checkout to GDS, then the whole sign-off run of each partition before the
 # top (whose levels check reads the partitions' verdicts under build/signoff), then the own checks.
 .PHONY: signoff $(addprefix signoff-rob_,$(LEVELS))
-signoff: layout
+signoff: layout fix-top
 	$(MAKE) --no-print-directory signoff-rob_bank
 	$(MAKE) --no-print-directory signoff-rob_tagger
 	$(MAKE) --no-print-directory signoff-rob_top
@@ -65,6 +65,19 @@ signoff: layout
 $(addprefix signoff-rob_,$(LEVELS)): signoff-rob_%:
 	$(SIGNOFF) run signoff/rob_$*.toml -j $(SIGNOFF_CORES)
 
+# NEXT STEPPING
+# The revision of every level under the next stepping's rules, on the base layouts, and its whole
+# sign-off runs in the same order.
+.PHONY: signoff-eco $(addprefix signoff-eco-rob_,$(LEVELS))
+signoff-eco: eco
+	$(MAKE) --no-print-directory signoff-eco-rob_bank
+	$(MAKE) --no-print-directory signoff-eco-rob_tagger
+	$(MAKE) --no-print-directory signoff-eco-rob_top
+	$(MAKE) --no-print-directory check-eco
+
+$(addprefix signoff-eco-rob_,$(LEVELS)): signoff-eco-rob_%:
+	$(SIGNOFF) run signoff/rob_$*_eco.toml -j $(SIGNOFF_CORES)
+
 # LAYOUT SUMMARIES
 # Each level's final layout meets timing at SS and FF and routes clean, unless signoff/pending lists the
 # miss. The refusal case holds a summary with negative slack, router violations and no grid figure.
@@ -72,7 +85,7 @@ $(addprefix signoff-rob_,$(LEVELS)): signoff-rob_%:
 check-layout: $(addprefix check-layout-,$(LEVELS))
 
 $(addprefix check-layout-,$(LEVELS)): check-layout-%:
-	python3 scripts/check_layout.py --design rob_$* --summary build/$*/pnr/6_final.summary --pending signoff/pending
+	python3 scripts/check_layout.py --design rob_$* --summary $(final_dir_$*)/6_final.summary --pending signoff/pending
 
 check-layout-refuses:
 	@mkdir -p build/checks/cases
@@ -83,6 +96,47 @@ check-layout-refuses:
 	  grep -q "^$$says" build/checks/cases/layout.log || { cat build/checks/cases/layout.log; exit 1; }; done
 	@echo "check-layout refuses tests/cases/check_layout_bad.summary:"; grep '^FAIL' build/checks/cases/layout.log
 
+# REVISION LIMITS
+# The revision may add or resize up to 3% of a level's cells, move none of them more than two rows and
+# remove none. The refusal case moves a cell three rows, resizes, adds and removes one of ten.
+.PHONY: check-eco check-eco-refuses $(addprefix check-eco-,$(LEVELS))
+check-eco: $(addprefix check-eco-,$(LEVELS))
+
+$(addprefix check-eco-,$(LEVELS)): check-eco-%:
+	python3 scripts/check_eco.py --level $* --base $(final_dir_$*)/final.def --revision build/$*/eco/final.def
+
+check-eco-refuses:
+	@mkdir -p build/checks/cases
+	@if python3 scripts/check_eco.py --level bank --base tests/cases/eco_base.def --revision tests/cases/eco_bad.def \
+	  > build/checks/cases/eco.log 2>&1; then echo "check-eco passed tests/cases/eco_bad.def"; exit 1; fi
+	@for says in 'FAIL bank: 1 cells added and 1 resized' 'FAIL bank: 1 cells moved, the furthest 3.00 rows' 'FAIL bank: 1 cells removed'; do \
+	  grep -q "^$$says" build/checks/cases/eco.log || { cat build/checks/cases/eco.log; exit 1; }; done
+	@echo "check-eco refuses tests/cases/eco_bad.def:"; grep '^FAIL' build/checks/cases/eco.log
+
+# SUPPLY FEED POINTS
+# Sign-off feeds the top where the chip's M8 straps cross its M7 straps. The points are written from the
+# routed top and committed; the check finds each on a strap of its own net and the file as the layout
+# gives it. The refusal case lists a VDD point on a VSS strap and one beside every strap.
+.PHONY: power-sources check-power-sources check-power-sources-refuses
+power_sources_def = build/top/pnr/final.def
+
+power-sources: $(power_sources_def)
+	python3 scripts/power_sources.py --def $< --write signoff/rob_top.power.toml
+
+check-power-sources: $(power_sources_def)
+	@mkdir -p build/checks
+	python3 scripts/power_sources.py --def $< --write build/checks/rob_top.power.toml --check signoff/rob_top.power.toml
+	@cmp -s build/checks/rob_top.power.toml signoff/rob_top.power.toml \
+	  || { echo "FAIL signoff/rob_top.power.toml differs from the layout's points: make power-sources"; exit 1; }
+
+check-power-sources-refuses: $(power_sources_def)
+	@mkdir -p build/checks/cases
+	@if python3 scripts/power_sources.py --def $< --check tests/cases/power_sources_bad.toml \
+	  > build/checks/cases/power_sources.log 2>&1; then echo "check-power-sources passed tests/cases/power_sources_bad.toml"; exit 1; fi
+	@grep -q '^FAIL VDD point M7 (3.296, 5.4)' build/checks/cases/power_sources.log && grep -q '^FAIL VDD point M7 (1.0, 5.4)' build/checks/cases/power_sources.log \
+	  || { cat build/checks/cases/power_sources.log; exit 1; }
+	@echo "check-power-sources refuses tests/cases/power_sources_bad.toml:"; grep '^FAIL' build/checks/cases/power_sources.log
+
 # EQUIVALENCE OF THE LAST NETLISTS
 # Each level's netlist written from its routed layout, against the RTL.
 .PHONY: equiv-final
@@ -92,8 +146,9 @@ equiv-final:
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, so that one failure does not hide the others. The partitions' flows run
 # side by side before the top's.
-CI_STEPS = lock-check signoff-function synth layout-partitions layout-top check-layout check-floorplan checks \
-  checks-refuses check-floorplan-refuses check-layout-refuses flat-timing flat-timing-refuses early equiv-final
+CI_STEPS = lock-check signoff-function synth layout-partitions layout-top fix-top check-layout check-floorplan checks \
+  checks-refuses check-floorplan-refuses check-layout-refuses check-power-sources check-power-sources-refuses \
+  check-eco-refuses flat-timing flat-timing-refuses early equiv-final
 
 .PHONY: ci ci-steps layout-partitions check-floorplan
 ci-steps:

@@ -715,6 +715,28 @@ for it:
   stages pad paths, such as the top's output ports, whose hold comes out far
   ahead once the tree is routed.
 
+The revision is a repair stage on each level's routed base database, in the
+order bank, tagger, top, so that the top is repaired on the partitions' new
+timing views. It reads the level's own constraints with the next stepping's
+two rules after them (``eco/next_stepping.sdc``) and then:
+
+- repairs slew with a 10% margin, setup by sizing alone, and hold with an
+  8 ps margin, none of which may move a cell, rebuild logic or touch the
+  clock tree,
+- locks every cell that kept its master, so that legalization places only
+  new and resized cells,
+- removes the wires of every net on a new, resized or moved cell and routes
+  them again.
+
+Its own sign-off configuration (``signoff/rob_LEVEL_eco.toml``) keeps the
+level's limits, adds a ``[frozen]`` table against the base database (logic,
+clock tree, pins, pin order, outline, ports) and a goal of at most 3% of the
+cells added or resized. ``make check-eco`` counts moves against the limit of
+two rows, since the placer's displacement limit is in whole microns.
+
+The base top also ends with a repair stage of this kind, under its own
+constraints, for the last picoseconds of setup (``make fix-top``).
+
 Derived sizes and margins
 -------------------------
 

@@ -1,10 +1,10 @@
-include = "signoff/rob_top.limits.toml"
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/top/synth/netlist.v"
-def = "build/top/pnr/final.def"
-gds = "build/top/pnr/final.gds"
+def = "build/top/fix/final.def"
+gds = "build/top/fix/final.gds"
 
 # PORT BUDGETS
 # The locked budgets cover functional mode. Shift mode keeps the same port timing, and every port has the

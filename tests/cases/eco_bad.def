@@ -1,0 +1,20 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN rob_bank ;
+UNITS DISTANCE MICRONS 4000 ;
+DIEAREA ( 0 0 ) ( 40000 8640 ) ;
+COMPONENTS 11 ;
+    - u_logic_0 NAND2xp33_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - u_logic_1 NAND2xp33_ASAP7_75t_R + PLACED ( 2160 1080 ) N ;
+    - u_logic_2 NAND2xp33_ASAP7_75t_R + PLACED ( 4320 2160 ) N ;
+    - u_logic_3 NAND2xp33_ASAP7_75t_R + PLACED ( 6480 6480 ) N ;
+    - u_logic_4 NAND2xp33_ASAP7_75t_R + PLACED ( 8640 0 ) N ;
+    - u_logic_5 NAND2x1_ASAP7_75t_R + PLACED ( 10800 1080 ) N ;
+    - u_logic_6 NAND2xp33_ASAP7_75t_R + PLACED ( 12960 2160 ) N ;
+    - u_logic_8 NAND2xp33_ASAP7_75t_R + PLACED ( 17280 0 ) N ;
+    - u_logic_9 NAND2xp33_ASAP7_75t_R + PLACED ( 19440 1080 ) N ;
+    - hold_buffer_1 HB1xp67_ASAP7_75t_R + PLACED ( 0 4320 ) N ;
+    - FILLER_0_0 FILLERxp5_ASAP7_75t_R + PLACED ( 216 0 ) N ;
+END COMPONENTS
+END DESIGN
