@@ -84,7 +84,7 @@ build/%/eco/shift.sdc: constraints/rob_%.shift.sdc eco/next_stepping.sdc
 	cat $^ > $@
 
 $(eval $(call eco_stage,top,build/top/fix,build/top/pnr,constraints/rob_top.func.sdc,pnr,))
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_stage,$(level),$(call eco_dir,$(level)),$(final_dir_$(level)),build/$(level)/eco/func.sdc,eco,ECO_KEEP_FOOTPRINT=1)))
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_stage,$(level),$(call eco_dir,$(level)),$(final_dir_$(level)),build/$(level)/eco/func.sdc,eco,ECO_REVISION=1)))
 $(foreach part,$(PNR_PARTITIONS),$(eval $(call eco_views,$(part),$(call eco_dir,$(part)),build/$(part)/eco/func.sdc)))
 
 .PHONY: fix-top eco $(addprefix eco-,$(ECO_LEVELS))

@@ -27,5 +27,6 @@ include tools/synth.mk
 include tools/equiv.mk
 -include tools/pnr.mk
 -include tools/eco.mk
+-include tools/handoff.mk
 -include tools/sim.mk
 -include tools/checks.mk
