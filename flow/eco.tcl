@@ -56,11 +56,36 @@ set frozen_moves [frozen_repair_options]
 # A cell of another footprint is wider, and the resizer slides it aside, up
 # to three rows on the first top. Under the revision's limit on moves each
 # cell keeps its footprint.
-if {[info exists ::env(ECO_KEEP_FOOTPRINT)] && $::env(ECO_KEEP_FOOTPRINT)} {
+set revision [expr {[info exists ::env(ECO_REVISION)] && $::env(ECO_REVISION)}]
+if {$revision} {
   lappend frozen_moves -match_cell_footprint
 }
 
 global_route -start_incremental
+
+# Outside the revision, which may remove no cell, a delay cell comes off a
+# path under the setup margin where the hold slack through it stays 45 ps
+# above the hold margin, more than the slowest delay cell gives at FF. On
+# the first fix, tag_rsp_tag[34] kept 65 ps of hold behind a 26 ps cell and
+# missed setup by 9 ps in flat timing.
+set trimmed 0
+if {!$revision} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  foreach name $names {
+    set pin [get_pins $name/Y]
+    if {[get_property $pin slack_max] < $eco_setup_margin && [get_property $pin slack_min] > $eco_hold_margin + 45} {
+      remove_buffers $name
+      incr trimmed
+    }
+  }
+  puts "eco: $trimmed delay cells taken off late paths"
+}
+
 repair_limits $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering {*}$frozen_moves
 unset_dont_use $::delay_cells

@@ -131,6 +131,9 @@ figure setup_wns_ps [worst_slack_ps $corner max]
 figure setup_tns_ps [total_negative_slack_ps $corner max]
 figure hold_wns_ps [worst_slack_ps $corner min]
 figure hold_tns_ps [total_negative_slack_ps $corner min]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
 # CLOCK ARRIVAL
 # Each register and macro clock pin gets the mean of its early and late
