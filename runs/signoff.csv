@@ -16,6 +16,23 @@ rob_bank,setup_slack_ns,0.002222
 rob_bank,synth_cells,45602
 rob_bank,timed_endpoints,29866
 rob_bank,wire_length_um,474937
+rob_bank_eco,bench_cut_through_cycles,10
+rob_bank_eco,bench_descriptors_per_kcycle,4000
+rob_bank_eco,bench_reorder_descriptors_per_kcycle,3574
+rob_bank_eco,bench_tag_latency_cycles,2
+rob_bank_eco,cell_area_um2,7788.64
+rob_bank_eco,core_area_um2,18517.8
+rob_bank_eco,die_area_um2,19559.1
+rob_bank_eco,excepted_endpoints,248
+rob_bank_eco,exceptions,10
+rob_bank_eco,hold_slack_ns,0.012206
+rob_bank_eco,max_delays_ns,0.851
+rob_bank_eco,period_ns,0.851
+rob_bank_eco,power_mw,110.347
+rob_bank_eco,setup_slack_ns,0.002222
+rob_bank_eco,synth_cells,45602
+rob_bank_eco,timed_endpoints,29866
+rob_bank_eco,wire_length_um,474939
 rob_tagger,bench_cut_through_cycles,10
 rob_tagger,bench_descriptors_per_kcycle,4000
 rob_tagger,bench_reorder_descriptors_per_kcycle,3574

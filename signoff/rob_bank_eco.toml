@@ -97,7 +97,7 @@ from = ["u_ring_node.request$*", "u_ring_node.acknowledge$*", "u_ring_node.core_
 reason = "four-phase request and acknowledge of the ring node, and its core-ready flag, each through a two-flop synchronizer"
 
 [frozen]
-start = "build/bank/pnr/6_final.odb"
+start = "build/bank/pnr/final.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
 reason = "the revision may add and resize cells, and move them by two rows at most"
 

@@ -173,7 +173,7 @@ from = ["u_registers.u_node.request$*", "u_registers.u_node.acknowledge$*", "u_r
 reason = "four-phase request and acknowledge of the ring node, and its core-ready flag, each through a two-flop synchronizer"
 
 [frozen]
-start = "build/top/fix/6_final.odb"
+start = "build/top/fix/final.def"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline", "ports"]
 reason = "the revision may add and resize cells, and move them by two rows at most"
 
