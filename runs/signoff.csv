@@ -23,6 +23,7 @@ rob_bank_eco,bench_tag_latency_cycles,2
 rob_bank_eco,cell_area_um2,7788.64
 rob_bank_eco,core_area_um2,18517.8
 rob_bank_eco,die_area_um2,19559.1
+rob_bank_eco,eco_changed_pct,0.0356633
 rob_bank_eco,excepted_endpoints,248
 rob_bank_eco,exceptions,10
 rob_bank_eco,hold_slack_ns,0.012206
@@ -50,3 +51,21 @@ rob_tagger,setup_slack_ns,0.03199
 rob_tagger,synth_cells,15716
 rob_tagger,timed_endpoints,16034
 rob_tagger,wire_length_um,112658
+rob_tagger_eco,bench_cut_through_cycles,10
+rob_tagger_eco,bench_descriptors_per_kcycle,4000
+rob_tagger_eco,bench_reorder_descriptors_per_kcycle,3574
+rob_tagger_eco,bench_tag_latency_cycles,2
+rob_tagger_eco,cell_area_um2,2961.24
+rob_tagger_eco,core_area_um2,8241.32
+rob_tagger_eco,die_area_um2,8946.75
+rob_tagger_eco,eco_changed_pct,0.12592
+rob_tagger_eco,excepted_endpoints,184
+rob_tagger_eco,exceptions,10
+rob_tagger_eco,hold_slack_ns,0.012382
+rob_tagger_eco,max_delays_ns,0.851
+rob_tagger_eco,period_ns,0.851
+rob_tagger_eco,power_mw,86.5121
+rob_tagger_eco,setup_slack_ns,0.032032
+rob_tagger_eco,synth_cells,15716
+rob_tagger_eco,timed_endpoints,16034
+rob_tagger_eco,wire_length_um,112663
