@@ -1019,7 +1019,8 @@ module rob_tb;
 
   // Windows opened four cycles apart age in index order. Every later arrival for a new bucket
   // finds the table full and must force the oldest window, so the gaps go in window order.
-  task automatic oldest_sweep();
+  // The settle time delays the first force and so shifts every age at which timers are compared.
+  task automatic oldest_sweep(int settle = 0);
     int aged [4][WINDOWS];
     int forced_before [4];
     int start;
@@ -1040,7 +1041,7 @@ module rob_tb;
       end
     end
 
-    start = start + 4 * WINDOWS + 100;
+    start = start + 4 * WINDOWS + 100 + settle;
     for (int bank = 0; bank < 4; bank++) begin
       for (int index = 0; index < WINDOWS; index++) begin
         logic [11:0] bucket;
@@ -1053,7 +1054,7 @@ module rob_tb;
         void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED, start + 30 * WINDOWS + 20));
       end
     end
-    wait_drained(30 * WINDOWS + 4 * WINDOWS + 1000);
+    wait_drained(30 * WINDOWS + 4 * WINDOWS + settle + 1000);
 
     for (int bank = 0; bank < 4; bank++) begin
       for (int index = 1; index < WINDOWS; index++) begin
@@ -1640,6 +1641,10 @@ module rob_tb;
     // Every window and slot of every bank, then forced timeouts in window order
     window_sweep();
     oldest_sweep();
+
+    // Every window is forced again 256 cycles older, so each pair of timers is also compared
+    // with bit 8 of their ages inverted
+    oldest_sweep(256);
     long_wait_sweep();
     for (int bank = 0; bank < 4; bank++) begin
       expect_register(HOP_BANK0 + bank, REG_ACTIVE_WINDOWS, 32'h0, $sformatf("bank %0d ACTIVE_WINDOWS", bank));
