@@ -1408,6 +1408,30 @@ module rob_tb;
     end
     wait_drained();
 
+    // The same bucket, head past 2048, takes every window index in turn. Each round fills the
+    // lowest free window with a waiting gap, so the next round opens one index higher. The head
+    // tag follows its gap by four cycles and is judged against the window's head.
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 16'hffff);
+    for (int window = 0; window < WINDOWS; window++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [11:0] filler;
+        bucket = {2'(bank), 8'd250, 2'(bank)};
+        filler = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED));
+        void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED, cycle + 5));
+        void'(send(filler, gen_next[filler] + 12'd1, ORDERED, cycle + 14));
+      end
+      wait_cycles(20);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < WINDOWS; window++) begin
+        other = window_bucket(bank, window);
+        void'(send(other, gen_next[other] - 12'd2, ORDERED));
+      end
+    end
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 200);
+
     // R4: window write-back and cut-through on one macro, swept over the edge, on both macros
     for (int step = 0; step < 16; step++) begin
       int offset;
