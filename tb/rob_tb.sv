@@ -1110,6 +1110,107 @@ module rob_tb;
     for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
   endtask
 
+  // HELD EGRESS
+  // Eight cut-throughs of a spare bucket fill each egress buffer and take every egress credit
+  // of its bank. Windows then park without a release and their timers stand.
+  task automatic hold_egress();
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] spare;
+      spare = {2'(bank), 8'd50, 2'(bank)};
+      ready_percent[bank] = 0;
+      send_run(spare, int'(gen_next[spare]), EGRESS_DEPTH);
+    end
+    wait_cycles(40);
+  endtask
+
+  // DRAIN ROTATION
+  // Four windows of every bank park sixteen tags each behind a held egress, the head last. All
+  // four are ready when the egress reopens, so round-robin serves them in turn and any four
+  // releases in a row come from four windows. An AHEAD tag without a window may wait in B2
+  // behind the drain, and it must not change the turn.
+  task automatic drain_rotation(bit ahead_waits);
+    int ids [4][$];
+    int rotation_window [int];
+    int start;
+    string situation;
+    situation = ahead_waits ? "with an AHEAD tag waiting" : "alone";
+    hold_egress();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < 4; window++) begin
+        logic [11:0] bucket;
+        logic [11:0] head;
+        bucket = {2'(bank), 8'(20 + window), 2'(bank)};
+        head = gen_next[bucket];
+        for (int i = 1; i <= 16; i++) begin
+          int id;
+          id = send(bucket, head + 12'(i % 16), ORDERED);
+          ids[bank].push_back(id);
+          rotation_window[id] = window;
+        end
+      end
+      if (ahead_waits) begin
+        logic [11:0] ahead;
+        logic [11:0] expected;
+        ahead = {2'(bank), 8'd30, 2'(bank)};
+        expected = gen_next[ahead];
+        void'(send(ahead, expected + 12'd100, AHEAD));
+        gen_next[ahead] = expected;
+      end
+    end
+    wait_cycles(120);
+    ready_all(100);
+
+    start = cycle;
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (ids[bank][i]) begin
+        while (model.record_state[ids[bank][i]] != RELEASED && cycle - start < 400) @(tick);
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      int order [$];
+      order = ids[bank];
+      if (order.find_first with (model.record_state[item] != RELEASED).size() > 0) begin
+        fail($sformatf("bank %0d: parked rotation tags not released within 400 cycles", bank));
+        continue;
+      end
+      order.sort with (model.record_position[item]);
+      for (int i = 0; i + 3 < order.size(); i++) begin
+        bit [3:0] served;
+        served = '0;
+        for (int k = 0; k < 4; k++) served[rotation_window[order[i + k]]] = 1'b1;
+        if (served != 4'hf) begin
+          fail($sformatf("bank %0d, four ready windows %s: releases %0d to %0d came from windows %b only", bank,
+                         situation, i, i + 3, served));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Twenty-five windows wait on gaps meanwhile, so the four ready ones are not the lowest.
+  task automatic rotation_sweep();
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 4000);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < 25; window++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED));
+      end
+    end
+    wait_cycles(60);
+    drain_rotation(1'b0);
+    drain_rotation(1'b1);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < 25; window++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+      end
+    end
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
+  endtask
+
   // TIMEOUT SWEEPS
   // One gap of one tag on every bank. The delay to its release changes by exactly the change of
   // TIMEOUT, because only the timer depends on it.
@@ -1670,6 +1771,7 @@ module rob_tb;
     // with bit 8 of their ages inverted
     oldest_sweep(256);
     long_wait_sweep();
+    rotation_sweep();
     for (int bank = 0; bank < 4; bank++) begin
       expect_register(HOP_BANK0 + bank, REG_ACTIVE_WINDOWS, 32'h0, $sformatf("bank %0d ACTIVE_WINDOWS", bank));
     end
