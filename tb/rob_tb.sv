@@ -1211,6 +1211,48 @@ module rob_tb;
     for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
   endtask
 
+  // SKIP ROTATION WITHOUT CREDIT
+  // Twenty-nine windows of every bank wait fifteen tags below their only parked tag, behind a
+  // held egress and with TIMEOUT 1. Four egress credits let every timer expire and go to four
+  // cut-throughs. From then on the drain only skips, one head a pick in round-robin order, so
+  // sixty picks later the window opened 25th has moved about two heads. Its tag 8 must still
+  // park and leave ORDERED.
+  task automatic skip_rotation();
+    int probe [4];
+    int opened;
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 1);
+    hold_egress();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < 29; window++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] + 12'd15, ORDERED));
+      end
+      send_run({2'(bank), 8'd51, 2'(bank)}, int'(gen_next[{2'(bank), 8'd51, 2'(bank)}]), 4);
+    end
+    wait_cycles(60);
+
+    ready_all(100);
+    wait_cycles(4);
+    ready_all(0);
+    opened = cycle;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] bucket;
+      bucket = window_bucket(bank, 25);
+      probe[bank] = send(bucket, gen_next[bucket] - 12'd8, ORDERED, opened + 60);
+    end
+    wait_cycles(200);
+    ready_all(100);
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) begin
+      if (model.record_send_edge[probe[bank]] - opened > 70) begin
+        fail($sformatf("bank %0d: skip rotation probe sent %0d cycles after the credits, too late to judge",
+                       bank, model.record_send_edge[probe[bank]] - opened));
+      end
+      set_timeout(bank, TIMEOUT_DEFAULT);
+    end
+  endtask
+
   // TIMEOUT SWEEPS
   // One gap of one tag on every bank. The delay to its release changes by exactly the change of
   // TIMEOUT, because only the timer depends on it.
@@ -1772,6 +1814,7 @@ module rob_tb;
     oldest_sweep(256);
     long_wait_sweep();
     rotation_sweep();
+    skip_rotation();
     for (int bank = 0; bank < 4; bank++) begin
       expect_register(HOP_BANK0 + bank, REG_ACTIVE_WINDOWS, 32'h0, $sformatf("bank %0d ACTIVE_WINDOWS", bank));
     end
