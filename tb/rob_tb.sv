@@ -1253,6 +1253,52 @@ module rob_tb;
     end
   endtask
 
+  // FORCED TIMEOUT WITH EVERY HEAD PARKED
+  // Every window parks its head and the tag after it behind a held egress. A few egress
+  // credits then let the drain release some heads and go, and a gap arrival comes while the
+  // bank holds none. TIMEOUT is 1, but a timer runs only while its head slot is empty, so no
+  // window has expired and the arrival must force one at once.
+  task automatic forced_with_parked_heads(int credits_given);
+    int forced_before [4];
+    for (int bank = 0; bank < 4; bank++) begin
+      int status;
+      logic [31:0] value;
+      ring_read(HOP_BANK0 + bank, REG_FORCED, status, value);
+      forced_before[bank] = int'(value);
+      set_timeout(bank, 1);
+    end
+    hold_egress();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < WINDOWS; window++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED));
+        void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+      end
+    end
+    wait_cycles(2 * WINDOWS + 40);
+
+    ready_all(100);
+    wait_cycles(credits_given);
+    ready_all(0);
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] bucket;
+      bucket = {2'(bank), 8'd49, 2'(bank)};
+      void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED, cycle + 20));
+      void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+    end
+    wait_cycles(60);
+
+    // The arrival still waits for a window, and the forced head cannot leave without a credit
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(HOP_BANK0 + bank, REG_FORCED, 32'(forced_before[bank] + 1),
+                      $sformatf("bank %0d FORCED with every head parked and %0d credits given", bank, credits_given));
+    end
+    ready_all(100);
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
+  endtask
+
   // TIMEOUT SWEEPS
   // One gap of one tag on every bank. The delay to its release changes by exactly the change of
   // TIMEOUT, because only the timer depends on it.
@@ -1813,6 +1859,8 @@ module rob_tb;
     // with bit 8 of their ages inverted
     oldest_sweep(256);
     long_wait_sweep();
+    forced_with_parked_heads(40);
+    forced_with_parked_heads(20);
     rotation_sweep();
     skip_rotation();
     for (int bank = 0; bank < 4; bank++) begin
