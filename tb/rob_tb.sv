@@ -1299,6 +1299,64 @@ module rob_tb;
     for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
   endtask
 
+  // FORCED CASCADE
+  // Every window opens four cycles after the one before it, with tags 10 and 12 above its
+  // head, and the last with tag 10 alone. A gap arrival forces the oldest, which skips ten
+  // heads, releases tag 10 and waits on 11 with its timer restarted. The arrival, still
+  // waiting, forces again. An expired timer stands still, so every force takes the next window
+  // in opening order, until the last one closes and the arrival takes it.
+  task automatic forced_cascade();
+    int forced_before [4];
+    int tenth [4][WINDOWS];
+    int start;
+    for (int bank = 0; bank < 4; bank++) begin
+      int status;
+      logic [31:0] value;
+      ring_read(HOP_BANK0 + bank, REG_FORCED, status, value);
+      forced_before[bank] = int'(value);
+      set_timeout(bank, 16'hffff);
+    end
+
+    start = cycle + 10;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] bucket;
+      for (int window = 0; window < WINDOWS; window++) begin
+        logic [11:0] head;
+        bucket = window_bucket(bank, window);
+        head = gen_next[bucket];
+        tenth[bank][window] = send(bucket, head + 12'd10, ORDERED, start + 4 * window);
+        if (window < WINDOWS - 1) void'(send(bucket, head + 12'd12, ORDERED));
+      end
+
+      // The settling time keeps every window that waits for its force older than any window
+      // forced before it.
+      bucket = {2'(bank), 8'd49, 2'(bank)};
+      void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED, start + 4 * WINDOWS + 200));
+      void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+    end
+    wait_cycles(4 * WINDOWS + 200 + 14 * WINDOWS + 100);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < WINDOWS - 1; window++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+      end
+    end
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 1; window < WINDOWS; window++) begin
+        if (model.record_first_seen[tenth[bank][window]] <= model.record_first_seen[tenth[bank][window - 1]]) begin
+          fail($sformatf("bank %0d: in the forced cascade the window opened %0d-th skipped before the one opened %0d-th",
+                         bank, window, window - 1));
+          break;
+        end
+      end
+      expect_register(HOP_BANK0 + bank, REG_FORCED, 32'(forced_before[bank] + WINDOWS), $sformatf("bank %0d FORCED after the cascade", bank));
+      set_timeout(bank, TIMEOUT_DEFAULT);
+    end
+  endtask
+
   // TIMEOUT SWEEPS
   // One gap of one tag on every bank. The delay to its release changes by exactly the change of
   // TIMEOUT, because only the timer depends on it.
@@ -1861,6 +1919,7 @@ module rob_tb;
     long_wait_sweep();
     forced_with_parked_heads(40);
     forced_with_parked_heads(20);
+    forced_cascade();
     rotation_sweep();
     skip_rotation();
     for (int bank = 0; bank < 4; bank++) begin
