@@ -1215,7 +1215,7 @@ module rob_tb;
   // Twenty-nine windows of every bank wait fifteen tags below their only parked tag, behind a
   // held egress and with TIMEOUT 1. Four egress credits let every timer expire and go to four
   // cut-throughs. From then on the drain only skips, one head a pick in round-robin order, so
-  // sixty picks later the window opened 25th has moved about two heads. Its tag 8 must still
+  // sixty picks later the twenty-sixth window has moved about two heads. Its tag 8 must still
   // park and leave ORDERED.
   task automatic skip_rotation();
     int probe [4];
@@ -1657,7 +1657,7 @@ module rob_tb;
 
     // The same bucket, head past 2048, takes every window index in turn. Each round fills the
     // lowest free window with a waiting gap, so the next round opens one index higher. The head
-    // tag follows its gap by four cycles and is judged against the window's head.
+    // tag follows its gap a few cycles later and is judged against the window's head.
     for (int bank = 0; bank < 4; bank++) set_timeout(bank, 16'hffff);
     for (int window = 0; window < WINDOWS; window++) begin
       for (int bank = 0; bank < 4; bank++) begin
