@@ -1019,7 +1019,8 @@ module rob_tb;
 
   // Windows opened four cycles apart age in index order. Every later arrival for a new bucket
   // finds the table full and must force the oldest window, so the gaps go in window order.
-  task automatic oldest_sweep();
+  // The settle time delays the first force and so shifts every age at which timers are compared.
+  task automatic oldest_sweep(int settle = 0);
     int aged [4][WINDOWS];
     int forced_before [4];
     int start;
@@ -1040,7 +1041,7 @@ module rob_tb;
       end
     end
 
-    start = start + 4 * WINDOWS + 100;
+    start = start + 4 * WINDOWS + 100 + settle;
     for (int bank = 0; bank < 4; bank++) begin
       for (int index = 0; index < WINDOWS; index++) begin
         logic [11:0] bucket;
@@ -1053,7 +1054,7 @@ module rob_tb;
         void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED, start + 30 * WINDOWS + 20));
       end
     end
-    wait_drained(30 * WINDOWS + 4 * WINDOWS + 1000);
+    wait_drained(30 * WINDOWS + 4 * WINDOWS + settle + 1000);
 
     for (int bank = 0; bank < 4; bank++) begin
       for (int index = 1; index < WINDOWS; index++) begin
@@ -1107,6 +1108,253 @@ module rob_tb;
     end
     wait_drained();
     for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
+  endtask
+
+  // HELD EGRESS
+  // Eight cut-throughs of a spare bucket fill each egress buffer and take every egress credit
+  // of its bank. Windows then park without a release and their timers stand.
+  task automatic hold_egress();
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] spare;
+      spare = {2'(bank), 8'd50, 2'(bank)};
+      ready_percent[bank] = 0;
+      send_run(spare, int'(gen_next[spare]), EGRESS_DEPTH);
+    end
+    wait_cycles(40);
+  endtask
+
+  // DRAIN ROTATION
+  // Four windows of every bank park sixteen tags each behind a held egress, the head last. All
+  // four are ready when the egress reopens, so round-robin serves them in turn and any four
+  // releases in a row come from four windows. An AHEAD tag without a window may wait in B2
+  // behind the drain, and it must not change the turn.
+  task automatic drain_rotation(bit ahead_waits);
+    int ids [4][$];
+    int rotation_window [int];
+    int start;
+    string situation;
+    situation = ahead_waits ? "with an AHEAD tag waiting" : "alone";
+    hold_egress();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < 4; window++) begin
+        logic [11:0] bucket;
+        logic [11:0] head;
+        bucket = {2'(bank), 8'(20 + window), 2'(bank)};
+        head = gen_next[bucket];
+        for (int i = 1; i <= 16; i++) begin
+          int id;
+          id = send(bucket, head + 12'(i % 16), ORDERED);
+          ids[bank].push_back(id);
+          rotation_window[id] = window;
+        end
+      end
+      if (ahead_waits) begin
+        logic [11:0] ahead;
+        logic [11:0] expected;
+        ahead = {2'(bank), 8'd30, 2'(bank)};
+        expected = gen_next[ahead];
+        void'(send(ahead, expected + 12'd100, AHEAD));
+        gen_next[ahead] = expected;
+      end
+    end
+    wait_cycles(120);
+    ready_all(100);
+
+    start = cycle;
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (ids[bank][i]) begin
+        while (model.record_state[ids[bank][i]] != RELEASED && cycle - start < 400) @(tick);
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      int order [$];
+      order = ids[bank];
+      if (order.find_first with (model.record_state[item] != RELEASED).size() > 0) begin
+        fail($sformatf("bank %0d: parked rotation tags not released within 400 cycles", bank));
+        continue;
+      end
+      order.sort with (model.record_position[item]);
+      for (int i = 0; i + 3 < order.size(); i++) begin
+        bit [3:0] served;
+        served = '0;
+        for (int k = 0; k < 4; k++) served[rotation_window[order[i + k]]] = 1'b1;
+        if (served != 4'hf) begin
+          fail($sformatf("bank %0d, four ready windows %s: releases %0d to %0d came from windows %b only", bank,
+                         situation, i, i + 3, served));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Twenty-five windows wait on gaps meanwhile, so the four ready ones are not the lowest.
+  task automatic rotation_sweep();
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 4000);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < 25; window++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED));
+      end
+    end
+    wait_cycles(60);
+    drain_rotation(1'b0);
+    drain_rotation(1'b1);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < 25; window++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+      end
+    end
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
+  endtask
+
+  // SKIP ROTATION WITHOUT CREDIT
+  // Twenty-nine windows of every bank wait fifteen tags below their only parked tag, behind a
+  // held egress and with TIMEOUT 1. Four egress credits let every timer expire and go to four
+  // cut-throughs. From then on the drain only skips, one head a pick in round-robin order, so
+  // sixty picks later the twenty-sixth window has moved about two heads. Its tag 8 must still
+  // park and leave ORDERED.
+  task automatic skip_rotation();
+    int probe [4];
+    int opened;
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 1);
+    hold_egress();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < 29; window++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] + 12'd15, ORDERED));
+      end
+      send_run({2'(bank), 8'd51, 2'(bank)}, int'(gen_next[{2'(bank), 8'd51, 2'(bank)}]), 4);
+    end
+    wait_cycles(60);
+
+    ready_all(100);
+    wait_cycles(4);
+    ready_all(0);
+    opened = cycle;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] bucket;
+      bucket = window_bucket(bank, 25);
+      probe[bank] = send(bucket, gen_next[bucket] - 12'd8, ORDERED, opened + 60);
+    end
+    wait_cycles(200);
+    ready_all(100);
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) begin
+      if (model.record_send_edge[probe[bank]] - opened > 70) begin
+        fail($sformatf("bank %0d: skip rotation probe sent %0d cycles after the credits, too late to judge",
+                       bank, model.record_send_edge[probe[bank]] - opened));
+      end
+      set_timeout(bank, TIMEOUT_DEFAULT);
+    end
+  endtask
+
+  // FORCED TIMEOUT WITH EVERY HEAD PARKED
+  // Every window parks its head and the tag after it behind a held egress. A few egress
+  // credits then let the drain release some heads and go, and a gap arrival comes while the
+  // bank holds none. TIMEOUT is 1, but a timer runs only while its head slot is empty, so no
+  // window has expired and the arrival must force one at once.
+  task automatic forced_with_parked_heads(int credits_given);
+    int forced_before [4];
+    for (int bank = 0; bank < 4; bank++) begin
+      int status;
+      logic [31:0] value;
+      ring_read(HOP_BANK0 + bank, REG_FORCED, status, value);
+      forced_before[bank] = int'(value);
+      set_timeout(bank, 1);
+    end
+    hold_egress();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < WINDOWS; window++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED));
+        void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+      end
+    end
+    wait_cycles(2 * WINDOWS + 40);
+
+    ready_all(100);
+    wait_cycles(credits_given);
+    ready_all(0);
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] bucket;
+      bucket = {2'(bank), 8'd49, 2'(bank)};
+      void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED, cycle + 20));
+      void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+    end
+    wait_cycles(60);
+
+    // The arrival still waits for a window, and the forced head cannot leave without a credit
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(HOP_BANK0 + bank, REG_FORCED, 32'(forced_before[bank] + 1),
+                      $sformatf("bank %0d FORCED with every head parked and %0d credits given", bank, credits_given));
+    end
+    ready_all(100);
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
+  endtask
+
+  // FORCED CASCADE
+  // Every window opens four cycles after the one before it, with tags 10 and 12 above its
+  // head, and the last with tag 10 alone. A gap arrival forces the oldest, which skips ten
+  // heads, releases tag 10 and waits on 11 with its timer restarted. The arrival, still
+  // waiting, forces again. An expired timer stands still, so every force takes the next window
+  // in opening order, until the last one closes and the arrival takes it.
+  task automatic forced_cascade();
+    int forced_before [4];
+    int tenth [4][WINDOWS];
+    int start;
+    for (int bank = 0; bank < 4; bank++) begin
+      int status;
+      logic [31:0] value;
+      ring_read(HOP_BANK0 + bank, REG_FORCED, status, value);
+      forced_before[bank] = int'(value);
+      set_timeout(bank, 16'hffff);
+    end
+
+    start = cycle + 10;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [11:0] bucket;
+      for (int window = 0; window < WINDOWS; window++) begin
+        logic [11:0] head;
+        bucket = window_bucket(bank, window);
+        head = gen_next[bucket];
+        tenth[bank][window] = send(bucket, head + 12'd10, ORDERED, start + 4 * window);
+        if (window < WINDOWS - 1) void'(send(bucket, head + 12'd12, ORDERED));
+      end
+
+      // The settling time keeps every window that waits for its force older than any window
+      // forced before it.
+      bucket = {2'(bank), 8'd49, 2'(bank)};
+      void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED, start + 4 * WINDOWS + 200));
+      void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+    end
+    wait_cycles(4 * WINDOWS + 200 + 14 * WINDOWS + 100);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < WINDOWS - 1; window++) begin
+        logic [11:0] bucket;
+        bucket = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED));
+      end
+    end
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 1; window < WINDOWS; window++) begin
+        if (model.record_first_seen[tenth[bank][window]] <= model.record_first_seen[tenth[bank][window - 1]]) begin
+          fail($sformatf("bank %0d: in the forced cascade the window opened %0d-th skipped before the one opened %0d-th",
+                         bank, window, window - 1));
+          break;
+        end
+      end
+      expect_register(HOP_BANK0 + bank, REG_FORCED, 32'(forced_before[bank] + WINDOWS), $sformatf("bank %0d FORCED after the cascade", bank));
+      set_timeout(bank, TIMEOUT_DEFAULT);
+    end
   endtask
 
   // TIMEOUT SWEEPS
@@ -1407,6 +1655,30 @@ module rob_tb;
     end
     wait_drained();
 
+    // The same bucket, head past 2048, takes every window index in turn. Each round fills the
+    // lowest free window with a waiting gap, so the next round opens one index higher. The head
+    // tag follows its gap a few cycles later and is judged against the window's head.
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 16'hffff);
+    for (int window = 0; window < WINDOWS; window++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [11:0] filler;
+        bucket = {2'(bank), 8'd250, 2'(bank)};
+        filler = window_bucket(bank, window);
+        void'(send(bucket, gen_next[bucket] + 12'd1, ORDERED));
+        void'(send(bucket, gen_next[bucket] - 12'd2, ORDERED, cycle + 5));
+        void'(send(filler, gen_next[filler] + 12'd1, ORDERED, cycle + 14));
+      end
+      wait_cycles(20);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int window = 0; window < WINDOWS; window++) begin
+        other = window_bucket(bank, window);
+        void'(send(other, gen_next[other] - 12'd2, ORDERED));
+      end
+    end
+    wait_drained();
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 200);
+
     // R4: window write-back and cut-through on one macro, swept over the edge, on both macros
     for (int step = 0; step < 16; step++) begin
       int offset;
@@ -1640,7 +1912,16 @@ module rob_tb;
     // Every window and slot of every bank, then forced timeouts in window order
     window_sweep();
     oldest_sweep();
+
+    // Every window is forced again 256 cycles older, so each pair of timers is also compared
+    // with bit 8 of their ages inverted
+    oldest_sweep(256);
     long_wait_sweep();
+    forced_with_parked_heads(40);
+    forced_with_parked_heads(20);
+    forced_cascade();
+    rotation_sweep();
+    skip_rotation();
     for (int bank = 0; bank < 4; bank++) begin
       expect_register(HOP_BANK0 + bank, REG_ACTIVE_WINDOWS, 32'h0, $sformatf("bank %0d ACTIVE_WINDOWS", bank));
     end
