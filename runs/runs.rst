@@ -25,11 +25,22 @@ layout_final        rob_tagger  6_final      +20.6      0         +17.5     0   
 layout_final        rob_top     6_final      -0.2       -0.0002   +12.2     9 (a)      0          9,845.9
 signoff_final       rob_bank    sign-off     +2.2       0         +17.2     -          0          7,788.1
 signoff_final       rob_tagger  sign-off     +32.0      0         +17.4     -          0          2,960.8
+layout_ci           rob_top     6_final      -0.1       -0.0001   +17.6     -          0          9,539.4
+fix_top             rob_top     fix          +13.8      0         +15.3     -          0          9,537.4
+eco_revision        rob_bank    eco          +11.6      0         +12.5     -          0          7,788.6
+eco_revision        rob_tagger  eco          +20.7      0         +12.5     -          0          2,961.2
+eco_revision        rob_top     eco          +15.0      0         +11.2     -          0          9,537.9
+signoff_revisions   rob_bank    sign-off     +2.2       0         +17.2     -          0          7,788.1
+signoff_revisions   rob_tagger  sign-off     +32.0      0         +17.4     -          0          2,960.8
+signoff_revisions   bank ECO    sign-off     +2.2       0         +12.2     -          0          7,788.6
+signoff_revisions   tagger ECO  sign-off     +32.0      0         +12.4     -          0          2,961.2
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
 reorder.rst, layout_close.rst, signoff_first.rst, layout_final.rst,
-signoff_final.rst.
+signoff_final.rst, fix_top.rst, eco_revision.rst, signoff_revisions.rst.
+The layout_ci row is the CI build of commit bb4531e, from which the repair
+stages start. Revision rows give hold with 10 ps of uncertainty.
 
 (a) Tracks over the derated capacity, every such gcell edge within its full
 capacity.
