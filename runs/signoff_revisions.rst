@@ -26,7 +26,9 @@ rob_top_eco      cfb0a95      killed      nothing failed; killed by the machine'
                                           memory after 72 minutes, before routing,
                                           ir, clocks, sdc, constrained, exceptions,
                                           levels, goals and record
-rob_top          8c881f4      see below
+rob_top          8c881f4      killed      nothing failed; killed by the machine's
+                                          memory after 77 minutes, before routing,
+                                          ir, drc, levels, goals and record
 ================ ============ =========== ===============================================
 
 The first run of the bank's revision, from commit f290af6, failed frozen and
@@ -34,9 +36,22 @@ goals, since the command's reader refused the routed database as the start
 (``runs/eco_revision.rst``). Both top runs were stopped by the kernel's
 out-of-memory killer while another whole top run shared the machine. A whole
 top run holds about 20 GB in the command's own process and a further 11 GB in
-each mutant proof, so top runs must go one at a time. In both runs every
-check that finished passed but the first run's slack, whose only failure was
-the pending row for the setup miss that the repair had closed.
+each mutant proof, so top runs must go one at a time. The second base run was
+stopped the same way at 16.9 GB, when a mutant run of the bench shared the
+machine. In all three runs every check that finished passed but the first
+run's slack, whose only failure was the pending row for the setup miss that
+the repair had closed. No whole run of the top has ended, so the top is not
+signed off in either revision.
+
+The second base run passed, among others::
+
+    PASS  mutants      2 of 2 items passed, 1102 s
+    PASS  lvs          7 of 7 items passed, 2081 s
+    PASS  power        4 of 4 items passed, 2534 s
+    PASS  macros       11 of 11 items passed, 2864 s
+    PASS  slack        36 of 36 items passed, 3419 s
+    PASS  clocks       16 of 16 items passed, 4622 s
+    PASS  sdc          23 of 23 items passed, 4623 s
 
 Partition figures
 -----------------
