@@ -1619,6 +1619,48 @@ module rob_tb;
     check_top_counters();
   endtask
 
+  // THREE PENDING WORDS
+  // Eight windows of field 0 in macro 1 park three tags each, then their heads. An AHEAD tag
+  // follows and waits in B2 while the drain owns the output, with a tag of the first window's
+  // word waiting in B1 behind it. B1 reads that word at every edge, so when the first window
+  // closes its write-back waits, and the next two closes take the other two entries. Each
+  // window's next tag must then cut through in an idle bank.
+  task automatic three_pending_words(int bank);
+    logic [11:0] bucket;
+    logic [11:0] expected;
+    int start;
+    int ids [8];
+    for (int window = 0; window < 8; window++) begin
+      bucket = {2'(bank), 8'(160 + window), 2'd0};
+      send_run(bucket, int'(gen_next[bucket]) + 1, 3);
+    end
+    wait_cycles(40);
+
+    start = cycle;
+    for (int window = 0; window < 8; window++) begin
+      bucket = {2'(bank), 8'(160 + window), 2'd0};
+      void'(send(bucket, gen_next[bucket] - 12'd4, ORDERED, start));
+    end
+    bucket = {2'(bank), 8'd171, 2'd2};
+    expected = gen_next[bucket];
+    void'(send(bucket, expected + 12'd100, AHEAD, start + 14));
+    gen_next[bucket] = expected;
+    bucket = {2'(bank), 8'd160, 2'd1};
+    void'(send(bucket, gen_next[bucket], ORDERED, start + 15));
+    wait_drained();
+
+    for (int window = 0; window < 8; window++) begin
+      bucket = {2'(bank), 8'(160 + window), 2'd0};
+      ids[window] = send(bucket, gen_next[bucket], ORDERED);
+      wait_drained();
+      if (model.record_first_seen[ids[window]] - model.record_send_edge[ids[window]] != CUT_THROUGH_CYCLES) begin
+        fail($sformatf("bank %0d: tag %0d of bucket %h after its window closed took %0d cycles, expected a cut-through",
+                       bank, model.record_tag[ids[window]], bucket,
+                       model.record_first_seen[ids[window]] - model.record_send_edge[ids[window]]));
+      end
+    end
+  endtask
+
   task automatic test_bank_hazards();
     logic [11:0] bucket;
     logic [11:0] other;
@@ -1868,6 +1910,8 @@ module rob_tb;
     end
     gen_sets = 8;
     gen_macro = -1;
+
+    for (int bank = 0; bank < 4; bank++) three_pending_words(bank);
     for (int bank = 0; bank < 4; bank++) check_bank_counters(bank);
   endtask
 
