@@ -597,8 +597,9 @@ output, although it is in order for its bucket. No run has shown it.
 Mutants
 ~~~~~~~
 
-The mutant runs leave these survivors. The first four cannot be seen at the
-ports.
+The bench kills every mutant of the top and all but one of the bank's. Five
+survivors are left, none of which can be seen at the ports or in the
+specified registers at the specified clocks.
 
 .. list-table::
    :header-rows: 1
@@ -607,36 +608,25 @@ ports.
    * - Mutant
      - Level
      - Why it survives
-   * - timer keeps counting after expiry
-     - bank
-     - The timer then feeds only the forced timeout's pick, which waits until
-       no window is expired.
-   * - B2's window-hit flag stuck at 1
-     - bank
-     - Redundant with the one-hot match.
-   * - write-buffer issue pointer
+   * - write-buffer issue pointer and entry match (tagger 0 and 98,
+       bank 99)
      - bank, tagger
-     - The order in which pending writes reach the memory is free and not
-       visible.
-   * - ring acknowledge hold inverted
+     - At most two of three entries are held at one edge, so a pending entry
+       always issues and a new write always finds an entry. Reads merge
+       pending fields. Only the order in which writes reach the memory
+       changes, and that order is free.
+   * - ring acknowledge hold inverted (tagger 97)
      - tagger
-     - The core repeats the access. Reads have no side effects, and a repeated
-       write stores the same value.
-   * - double drain grant in one pointer position
-     - bank
-     - Visible, no test yet.
-   * - register address aliasing (0x89 answered as FORCED)
-     - bank
-     - Visible, no test yet.
-   * - timer counting while the head is present
-     - bank
-     - Visible, no test yet.
+     - The core repeats the access. The tagger's registers are read-only, so
+       only a later answer and a later sample of REQUESTS differ, and the
+       interface fixes neither.
    * - ring node raising a new request before the handshake closed
+       (tagger 24)
      - tagger
-     - Visible, no test yet.
-   * - two write-buffer mutants
-     - tagger
-     - Visible, no test yet.
+     - The core drops acknowledge within about 2.6 ns, and a new request
+       reaches the node at least three ring cycles later, so the
+       synchronized acknowledge is always low by then. It would show only
+       with a core clock slower than about a third of ring_clk.
 
 Protocol models
 ~~~~~~~~~~~~~~~
