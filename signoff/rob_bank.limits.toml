@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 120000                     # planned 60,000, doubled for synthesis settings
+cells = 92000                      # about 46,000 synthesized with 64 windows, doubled for synthesis settings
 
 [limits]
 ir_drop_pct = 2.0                  # the partition's share of the 3% per rail
@@ -35,3 +35,10 @@ uncertainty_ns = [0.005, 0.025]
 # SRAM POWER
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0 }
+
+# OUTLINE
+# Die area of the tall rectangle at 58% utilization, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+min = 19000
+max = 20150

@@ -86,3 +86,9 @@ max = 8
 [[goal]]
 figure = "bench_cut_through_cycles"
 max = 10
+
+# OUTLINE
+# Die area of the 2:1 rectangle set by the bank row, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 213700
