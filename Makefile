@@ -119,21 +119,23 @@ check-eco-refuses:
 # gives it. The refusal case lists a VDD point on a VSS strap and one beside every strap.
 .PHONY: power-sources check-power-sources check-power-sources-refuses
 power_sources_def = build/top/pnr/final.def
+power_sources_settings = build/top/pnr/6_final.settings
 
 power-sources: $(power_sources_def)
-	python3 scripts/power_sources.py --def $< --write signoff/rob_top.power.toml
+	python3 scripts/power_sources.py --def $< --settings $(power_sources_settings) --write signoff/rob_top.power.toml
 
 check-power-sources: $(power_sources_def)
 	@mkdir -p build/checks
-	python3 scripts/power_sources.py --def $< --write build/checks/rob_top.power.toml --check signoff/rob_top.power.toml
+	python3 scripts/power_sources.py --def $< --settings $(power_sources_settings) --write build/checks/rob_top.power.toml \
+	  --check signoff/rob_top.power.toml
 	@cmp -s build/checks/rob_top.power.toml signoff/rob_top.power.toml \
 	  || { echo "FAIL signoff/rob_top.power.toml differs from the layout's points: make power-sources"; exit 1; }
 
 check-power-sources-refuses: $(power_sources_def)
 	@mkdir -p build/checks/cases
-	@if python3 scripts/power_sources.py --def $< --check tests/cases/power_sources_bad.toml \
+	@if python3 scripts/power_sources.py --def $< --settings $(power_sources_settings) --check tests/cases/power_sources_bad.toml \
 	  > build/checks/cases/power_sources.log 2>&1; then echo "check-power-sources passed tests/cases/power_sources_bad.toml"; exit 1; fi
-	@grep -q '^FAIL VDD point M7 (3.296, 5.4)' build/checks/cases/power_sources.log && grep -q '^FAIL VDD point M7 (1.0, 5.4)' build/checks/cases/power_sources.log \
+	@grep -q '^FAIL VDD point M7 (5.196, 5.4)' build/checks/cases/power_sources.log && grep -q '^FAIL VDD point M7 (1.0, 5.4)' build/checks/cases/power_sources.log \
 	  || { cat build/checks/cases/power_sources.log; exit 1; }
 	@echo "check-power-sources refuses tests/cases/power_sources_bad.toml:"; grep '^FAIL' build/checks/cases/power_sources.log
 

@@ -164,6 +164,24 @@ proc congested_edges {path} {
 
 # ROUTER VIOLATIONS
 
+# Signal nets that the router's violation report names.
+proc route_violation_nets {path} {
+  set names {}
+  if {![file exists $path]} {
+    return $names
+  }
+  set in [open $path]
+  while {[gets $in line] >= 0} {
+    foreach {_ name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $in
+  return $names
+}
+
 proc route_violations {path} {
   if {![file exists $path]} {
     return 0

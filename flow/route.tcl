@@ -47,7 +47,26 @@ detailed_route -output_drc $out/5_route.drc.rpt {*}$route_options
 set violations [route_violations $out/5_route.drc.rpt]
 
 # A further call starts from the wires left and often opens the last knots.
+# Violations that the router's own passes leave are routed again from
+# scratch: the wires of the signal nets that the report names are taken off
+# and the nets routed anew, globally and then in detail.
 for {set round 0} {$violations > 0 && $round < 3} {incr round} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set stripped 0
+  foreach name [route_violation_nets $out/5_route.drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  global_route -end_incremental
+  puts "route: round [expr {$round + 1}], $violations violations, wires of $stripped nets routed again"
   file delete $out/5_route.drc.rpt
   detailed_route -output_drc $out/5_route.drc.rpt {*}$route_options
   set violations [route_violations $out/5_route.drc.rpt]

@@ -2,6 +2,7 @@
 """Hold a placed or routed DEF and the flow's settings to the floorplan, wiring and scan targets."""
 
 import argparse
+import bisect
 import math
 import re
 import sys
@@ -44,6 +45,8 @@ def chain_clocks(design, level):
     return {i: "ring_clk" if i == count - 1 else "clk" for i in range(count)}
 
 MACRO = "fakeregfile_128x64"
+SUPPLIES = ("VDD", "VSS")
+STRAP_LAYER = {"bank": "M5", "tagger": "M5", "top": "M7"}
 SYNC_FIRST_STAGE = re.compile(r"stage1\b|stage1\$|stage1\[")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 ORIENT_MIRRORS_X = {"FN", "S"}       # macro pins, on the left in N, end up on the right
@@ -74,6 +77,29 @@ def read_lef_sizes(paths):
                         pin_left[macro] = min(pin_x) < sizes[macro][0] / 2
                     macro = None
     return sizes, pin_left
+
+
+def read_lef_supply_pins(paths):
+    """M6 rectangles of the VDD and VSS pins of each block macro, in microns."""
+    pins = {}
+    for path in paths:
+        macro = pin = layer = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1] if words[1] in SUPPLIES else None
+                elif words[0] == "LAYER" and pin:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin and layer == "M6":
+                    pins.setdefault(macro, {}).setdefault(pin, []).append(tuple(float(v) for v in words[1:5]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = layer = None
+    return pins
 
 
 def read_settings(path):
@@ -110,7 +136,7 @@ def read_lef_vias(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "rows": [], "tracks": [], "nets": {},
+    design = {"components": {}, "pins": {}, "supply_pins": [], "rows": [], "tracks": [], "nets": {},
               "shapes": [], "vias": {}, "units": 1000, "die": None}
     section = None
     statement = ""
@@ -154,6 +180,17 @@ def parse_statement(design, section, text):
             design["components"][name] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
     elif section == "PINS":
         name = text.split()[1].replace("\\", "")
+        net = re.search(r"\+ NET (\S+)", text)
+        if net and net.group(1) in SUPPLIES:
+            for layer, a, b, c, d, x, y, orient in re.findall(
+                    r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*"
+                    r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text):
+                if orient != "N":
+                    design["supply_pins"].append((net.group(1), "turned " + orient, None))
+                    continue
+                x, y = int(x), int(y)
+                design["supply_pins"].append((net.group(1), layer,
+                                              (x + int(a), y + int(b), x + int(c), y + int(d))))
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
         if layer and place:
@@ -390,6 +427,97 @@ def check_partitions(report, design, sizes):
     return boxes
 
 
+def supply_pattern(settings):
+    pitch = float(settings.get("supply_pitch", "nan"))
+    phase = float(settings.get("supply_phase", "nan"))
+    bundle = int(settings.get("supply_bundle", "0"))
+    return pitch, phase, bundle
+
+
+def slot_net(design, centre, settings):
+    """The net whose strap may stand at a centre in database units: slots are sixths of a pitch from the
+    phase for bundles of three, the first half of each pitch VDD and the second VSS."""
+    pitch, phase, bundle = supply_pattern(settings)
+    units = design["units"]
+    step = round(pitch * units / (2 * bundle))
+    offset = centre - round(phase * units)
+    if offset % step:
+        return None
+    return "VDD" if (offset // step) % (2 * bundle) < bundle else "VSS"
+
+
+def check_supply_pattern(report, design, settings, level):
+    """The vertical supply straps of the level's strap layer stand on the one pattern of both levels."""
+    pitch, phase, bundle = supply_pattern(settings)
+    recorded = not math.isnan(pitch) and not math.isnan(phase) and bundle > 0
+    report.check(recorded, f"supply pattern recorded (pitch {pitch} um, VDD phase {phase} um, bundles of {bundle})")
+    if not recorded:
+        return
+    layer = STRAP_LAYER[level]
+    straps = off = 0
+    for net, shape_layer, box, special in design["shapes"]:
+        if not special or net not in SUPPLIES or shape_layer != layer:
+            continue
+        x0, y0, x1, y1 = box
+        if y1 - y0 <= x1 - x0:
+            continue
+        straps += 1
+        if (x0 + x1) % 2 or slot_net(design, (x0 + x1) // 2, settings) != net:
+            off += 1
+    report.check(straps > 0 and off == 0, f"{layer} supply straps on the pattern ({off} of {straps} off it)")
+
+
+def check_supply_pieces(report, design, settings):
+    """A partition's supply pins are short M6 pieces, each centred on a strap of its net."""
+    pitch, phase, bundle = supply_pattern(settings)
+    if math.isnan(pitch) or math.isnan(phase) or bundle <= 0:
+        report.check(False, "supply pins: no supply pattern recorded")
+        return
+    units = design["units"]
+    pieces = design["supply_pins"]
+    bad = [p for p in pieces if p[1] != "M6"]
+    longest = max(((p[2][2] - p[2][0]) / units for p in pieces if p[1] == "M6"), default=0)
+    off = sum(1 for net, layer, box in pieces
+              if layer == "M6" and ((box[0] + box[2]) % 2 or slot_net(design, (box[0] + box[2]) // 2, settings) != net))
+    report.check(len(pieces) > 0 and not bad, f"{len(pieces)} supply pin pieces, all on M6 ({len(bad)} not)")
+    report.check(off == 0, f"supply pin pieces centred on the straps of their net ({off} off)")
+    report.check(0 < longest <= pitch / (2 * bundle),
+                 f"longest supply pin piece {longest:.3f} um (a piece, at most one slot of {pitch / (2 * bundle):.3f} um)")
+
+
+def check_partition_supplies(report, design, settings, supply_pins):
+    """Every partition stands on the supply pattern, and every M6 pin piece of each has a VIA67 cut of its net."""
+    pitch, _, _ = supply_pattern(settings)
+    if math.isnan(pitch):
+        report.check(False, "partition supplies: no supply pattern recorded")
+        return
+    units = design["units"]
+    step = round(pitch * units)
+    cuts = defaultdict(list)
+    for net, layer, box, special in design["shapes"]:
+        if special and net in SUPPLIES and layer == "via:VIA67":
+            cuts[(net, box[1])].append(box[0])
+    for key in cuts:
+        cuts[key].sort()
+    for name, (master, x, y, orient) in sorted(design["components"].items()):
+        if master not in ("rob_bank", "rob_tagger"):
+            continue
+        report.check(x % step == 0, f"{name} origin x {x / units} um on a whole number of supply pitches ({pitch} um)")
+        report.check(orient == "N", f"{name} placed unturned ({orient})")
+        pieces = bare = 0
+        for net in SUPPLIES:
+            for x0, y0, x1, y1 in supply_pins.get(master, {}).get(net, []):
+                pieces += 1
+                lo, hi = x + round(x0 * units), x + round(x1 * units)
+                centre_y = y + round((y0 + y1) * units / 2)
+                row = cuts.get((net, centre_y), [])
+                first = bisect.bisect_left(row, lo)
+                if first >= len(row) or row[first] > hi:
+                    bare += 1
+        report.check(pieces > 0 and bare == 0,
+                     f"{name}: every M6 supply pin piece has a VIA67 cut of its net ({bare} of {pieces} without)")
+
+
 def check_pins(report, design, level):
     die = design["die"]
     width, height = die[2], die[3]
@@ -575,9 +703,12 @@ def main():
         wired = sum(1 for _, layer, _, special in design["shapes"] if not special)
         report.check(wired > 0, f"routed DEF holds signal wiring ({wired} shapes)")
     check_utilization(report, design, settings, sizes, args.level, args.routed)
+    check_supply_pattern(report, design, settings, args.level)
     if args.level == "top":
         boxes = check_partitions(report, design, sizes)
+        check_partition_supplies(report, design, settings, read_lef_supply_pins(args.lef))
     else:
+        check_supply_pieces(report, design, settings)
         boxes = macro_boxes(design, sizes, {MACRO})
         check_macros(report, design, sizes, pin_left, args.level)
         check_reserved_tracks(report, design, settings, lef_vias, args.routed)

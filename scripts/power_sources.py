@@ -6,11 +6,24 @@ import sys
 import tomllib
 
 # CHIP M8 GRID
-# Horizontal M8 straps at a 21.6 um pitch for each net, VSS half a pitch
-# above VDD. The chip has not given its own grid yet.
-M8_PITCH = 21.6
-M8_FIRST = {"VDD": 5.4, "VSS": 16.2}
+# The flow records the chip's assumed M8 grid (pitch, and the first strap of
+# each net) in the top's layout settings.
+NETS = ("VDD", "VSS")
 LAYER = "M7"
+
+
+def read_m8(settings_path):
+    settings = {}
+    for line in open(settings_path):
+        words = line.split()
+        if len(words) == 2:
+            settings[words[0]] = words[1]
+    try:
+        pitch = float(settings["chip_m8_pitch"])
+        first = {net: float(settings[f"chip_m8_first_{net}"]) for net in NETS}
+    except KeyError as missing:
+        sys.exit(f"FAIL {settings_path}: no {missing.args[0]}")
+    return pitch, first
 
 SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+"
                      r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)")
@@ -29,7 +42,7 @@ def read_straps(def_path):
     straps = {}
     for entry in section.group(1).split(";"):
         name = re.match(r"\s*-\s+(\S+)", entry)
-        if not name or name.group(1) not in M8_FIRST:
+        if not name or name.group(1) not in NETS:
             continue
         wires = straps.setdefault(name.group(1), [])
         for layer, width, x0, y0, x1, y1 in SEGMENT.findall(entry):
@@ -43,21 +56,21 @@ def read_straps(def_path):
             half = int(width) / 2
             wires.append((round((x0 - half) / scale, 4), round((x0 + half) / scale, 4),
                           round(min(y0, y1) / scale, 4), round(max(y0, y1) / scale, 4)))
-    for net in M8_FIRST:
+    for net in NETS:
         if not straps.get(net):
             sys.exit(f"FAIL {def_path}: no {LAYER} strap on {net}")
     return straps
 
 
-def feed_points(straps):
+def feed_points(straps, pitch, first):
     points = {}
     for net, wires in straps.items():
         top = max(wire[3] for wire in wires)
         rows = []
-        y = M8_FIRST[net]
+        y = first[net]
         while y <= top:
             rows.append(round(y, 4))
-            y += M8_PITCH
+            y += pitch
         points[net] = [[LAYER, round((x0 + x1) / 2, 4), y]
                        for x0, x1, y0, y1 in sorted(wires) for y in rows if y0 <= y <= y1]
     return points
@@ -78,7 +91,7 @@ def check_toml(straps, path):
     """Every listed point lies on an M7 strap of its own net, and every net has points."""
     sources = tomllib.load(open(path, "rb")).get("power", {}).get("sources", {})
     faults = 0
-    for net in M8_FIRST:
+    for net in NETS:
         if not sources.get(net):
             print(f"FAIL {net} has no feed point")
             faults += 1
@@ -88,7 +101,7 @@ def check_toml(straps, path):
             if layer != LAYER or not on:
                 print(f"FAIL {net} point {layer} ({x}, {y}) is on no {LAYER} strap of {net}")
                 faults += 1
-    counts = ", ".join(f"{net} {len(sources.get(net, []))}" for net in sorted(M8_FIRST))
+    counts = ", ".join(f"{net} {len(sources.get(net, []))}" for net in sorted(NETS))
     print(f"{'FAIL' if faults else 'PASS'} feed points on their own {LAYER} straps ({counts}; {faults} faults)")
     return faults
 
@@ -96,12 +109,13 @@ def check_toml(straps, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True, help="the top's layout settings, with the chip's M8 grid")
     parser.add_argument("--write")
     parser.add_argument("--check")
     args = parser.parse_args()
     straps = read_straps(args.def_path)
     if args.write:
-        write_toml(feed_points(straps), args.write)
+        write_toml(feed_points(straps, *read_m8(args.settings)), args.write)
     if args.check:
         sys.exit(1 if check_toml(straps, args.check) else 0)
 

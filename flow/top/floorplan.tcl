@@ -115,8 +115,8 @@ set ingress [dict get $members ingress]
 set egress [dict get $members egress]
 set egress_width [expr {max(2 * $edge_strip, [cell_area $egress] / $region_utilization / $core_height)}]
 set banks_width [expr {4 * $bank_width + 4 * $channel}]
-set bank_x [snap_down [expr {$core_right - $egress_width - $edge_strip - $banks_width + $channel}] $partition_step_x]
-set tagger_x [snap_up [expr {$core_left + $edge_strip}] $partition_step_x]
+set bank_x [snap_down [expr {$core_right - $egress_width - $edge_strip - $banks_width + $channel}] $supply_pitch]
+set tagger_x [snap_up [expr {$core_left + $edge_strip}] $supply_pitch]
 set tagger_y [snap_down [expr {$core_top - $edge_strip - $tagger_height}] $partition_step_y]
 if {$tagger_x + $tagger_width + $channel > $bank_x} {
   error "the tagger does not fit west of the banks"
@@ -136,14 +136,15 @@ set ::record(channel) $channel
 set ::record(macro_halo) $partition_halo
 
 # PARTITIONS
-# Bank origins sit on the M6 track grid, so their reserved tracks fall on the
-# top's own tracks.
+# Partition origins sit on the M6 track grid, so their reserved tracks fall on
+# the top's own tracks, and on whole supply pitches in x, so their M5 straps
+# stand under the top's M7 straps of their net.
 
 set x $bank_x
 foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation R0 -exact
   $bank setPlacementStatus FIRM
-  set x [snap_up [expr {$x + $bank_width + $channel}] $partition_step_x]
+  set x [snap_up [expr {$x + $bank_width + $channel}] $supply_pitch]
 }
 place_macro -macro_name [$tagger getName] -location [list $tagger_x $tagger_y] -orientation R0 -exact
 $tagger setPlacementStatus FIRM
@@ -267,7 +268,8 @@ place_pins -hor_layers M4 -ver_layers M5
 
 # POWER GRID
 # Rails and M5 and M6 straps over the top's own rows, M7 straps over the whole
-# die, and cuts from each partition's M6 supply pins up to the M7 straps.
+# die, both on the supply pattern of the partitions, and cuts from each
+# partition's M6 supply pins up to the M7 straps.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -277,13 +279,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width $supply_m5_width -spacing [supply_spacing $supply_m5_width] \
+  -pitch $supply_pitch -offset [supply_offset $supply_m5_width] -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $supply_m7_width -spacing [supply_spacing $supply_m7_width] \
+  -pitch $supply_pitch -offset [supply_offset $supply_m7_width] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+record_chip_m8
+add_partition_bundles [concat $banks [list $tagger]]
+check_supply_pattern M5
+check_supply_pattern M7
 connect_partition_supplies [concat $banks [list $tagger]]
