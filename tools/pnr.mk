@@ -172,13 +172,23 @@ layout: $(addprefix layout-,$(PNR_PARTITIONS) top)
 # The floorplan check must refuse a partition with a stock M6 strap over a
 # reserved track, an expected-tag macro facing west, a port on the wrong side,
 # a chain on both clocks and routing up to M7. On a routed partition it must
-# name the signal net that runs on a reserved track.
+# name the signal net that runs on a reserved track. On the placed top with
+# its second bank moved one site east, it must find that bank off the supply
+# pattern and its pin pieces without cuts.
 .PHONY: check-floorplan-refuses
-check-floorplan-refuses:
+check-floorplan-refuses: build/top/pnr/2_place.odb
 	! $(PYTHON) scripts/check_floorplan.py --level bank --def tests/cases/floorplan_bad.def \
 	  --settings tests/cases/floorplan_bad.settings $(pnr_check_lefs)
 	$(PYTHON) scripts/check_floorplan.py --level bank --routed --def tests/cases/floorplan_routed_bad.def \
 	  --settings tests/cases/floorplan_bad.settings $(pnr_check_lefs) | grep '^FAIL no M6 shape.*chain_ab'
+	@mkdir -p build/checks/cases
+	$(PYTHON) tests/cases/move_partition.py --def build/top/pnr/2_place.def --inst u_bank1 --dx 576 \
+	  --out build/checks/cases/top_moved_bank.def
+	! $(PYTHON) scripts/check_floorplan.py --level top --def build/checks/cases/top_moved_bank.def \
+	  --settings build/top/pnr/2_place.settings $(pnr_check_lefs) $(pnr_check_lefs_top) > build/checks/cases/top_moved_bank.log
+	grep '^FAIL u_bank1 origin x .* on a whole number of supply pitches' build/checks/cases/top_moved_bank.log
+	grep '^FAIL u_bank1: every M6 supply pin piece has a VIA67 cut of its net' build/checks/cases/top_moved_bank.log
+	! grep '^FAIL u_bank0' build/checks/cases/top_moved_bank.log
 
 .PHONY: FORCE
 FORCE:
