@@ -330,7 +330,7 @@ proc net_driver {net} {
 # own input. A macro clock pin loads as much as fifty flops, which a shared
 # leaf could not take, and a clock about one buffer ahead of the registers
 # around it eases the 50 ps of hold on the macro inputs.
-proc attach_macro_clocks {detached} {
+proc attach_macro_clocks {detached {stage parent}} {
   set block [ord::get_db_block]
   set by_inst {}
   foreach pair $detached {
@@ -367,7 +367,7 @@ proc attach_macro_clocks {detached} {
       error "no ungated leaf of $clock_port for [$inst getName]"
     }
     set source [net_driver [[$best findITerm A] getNet]]
-    if {$source eq "" || ![regexp {^(BUF|INV|CKINV)} [[$source getMaster] getName]]} {
+    if {$stage eq "leaf" || $source eq "" || ![regexp {^(BUF|INV|CKINV)} [[$source getMaster] getName]]} {
       set source $best
     }
 
