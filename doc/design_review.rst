@@ -260,3 +260,140 @@ across the levels, scan chains on one clock each, the IR split, and the
 sign-off capacity (the largest level is about 60,000 cells). The bus stages
 have since added two cycles to the cut-through and to each bank credit loop,
 and the plan derives both again.
+
+Power grid at the boundary between levels
+-----------------------------------------
+
+After the first whole sign-off runs the top failed its static IR drop (7.14%
+on VDD and 4.30% on VSS against 1.0%, ``runs/ir_top.rst``). The power plan,
+the grid scripts and that run record were then reviewed with the reported
+currents, together with the fix first proposed (the partitions' supply pins
+cut to the pieces under the top's M7 straps). Findings P1 to P5 come from
+that review. C1 to C4 and D1 to D3 came later from a reading of the run
+records, scripts and reports, with no flow run for the reading. Where a later
+finding repeats a P finding, its row names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 10 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Status
+     - Covered by
+   * - P1
+     - serious
+     - With pins cut to pieces 10.8 um apart on 32 nm M6 wires, the drop
+       along M6 between landings is about 2.0 mV in the bank and 3.5 mV in
+       the tagger, against 0.5 mV and 1.3 mV left of their 2.0% shares.
+       More M6 wires on the free tracks cannot make it up.
+     - One strap pattern for both levels: the partitions' M5 straps and the
+       top's M7 straps share pitch (5.184 um) and phase (2.604 um), VDD over
+       VDD, and the partition pins are the 0.544 um M6 pieces at those
+       crossings, with a VIA56 cut below and VIA67 cuts above.
+     - fixed
+     - partition and top runs of power and ir on the new grid
+       (``runs/supply_pattern.rst``)
+   * - P2
+     - serious
+     - No pitch of 10.8 or 5.4 um fits the 77.76 um bank pitch on the
+       0.576 um origin grid, so banks 1 to 3 would get no VIA67 cut.
+     - 5.184 um (9 x 0.576 um, fifteen to a bank pitch), set once in the
+       grid script that both levels read. Partition origins in the top snap
+       to whole pitches.
+     - fixed
+     - ``make check-floorplan`` (every pin piece has a cut, every partition
+       origin on a whole pitch), seen to fail on the top with bank 1 moved
+       one site (``make check-floorplan-refuses``)
+   * - P3
+     - serious
+     - With an ideal spread, the top's M7 straps between M8 crossings
+       21.6 um apart still drop about 6.6 mV over the tagger (about 1.03%)
+       before the top's own cells.
+     - Bundles of three straps per net, 0.864 um apart, over every macro in
+       the partitions' M5 and above them in the top's M7, each top bundle
+       running on to the nearest M8 row of its net.
+     - see run record
+     - top power and ir (``runs/supply_pattern.rst``)
+   * - P4
+     - serious
+     - The bank's slot column draws about 76 of 110 mW under one or two
+       straps. If sign-off shares a partition's current evenly over its
+       pins, the top can pass while the chip exceeds 3% there.
+     - The top's bundles are sized from the partitions' own pin currents
+       (``scripts/strap_drop.py``), and the plan states how sign-off places
+       a partition's current and the margin between the two placements.
+     - see run record
+     - ``scripts/strap_drop.py`` on each partition's current files
+       (``runs/supply_pattern.rst``)
+   * - P5
+     - minor
+     - A pitch that does not match the partition pattern leaves new straps
+       without cuts, or pin pieces without a strap that still draw current
+       at the top.
+     - Pitch, phase and bundles are one setting. The flow stops when a strap
+       misses the pattern, and a partition is rebuilt whenever the setting
+       changes, because the grid script is an input of every stage.
+     - fixed
+     - the grid's own check in every floorplan, ``make check-floorplan``
+   * - C1
+     - major
+     - As P1 and P2. The partition's own run holds each full-width M6 pin
+       ideal, so its 1.93% leaves out any drop along M6, and the top's run
+       drew each wire's current at its middle, 0.7 um from the nearest cut.
+     - As P1 and P2.
+     - fixed
+     - as P1 and P2
+   * - C2
+     - major
+     - As P3 and P4.
+     - As P3 and P4.
+     - see run record
+     - as P3 and P4
+   * - C3
+     - major
+     - The sign-off figures came from different commits and benches: the
+       partitions' runs predate the bench merge of 4189e05, and the
+       revisions were made from layouts that the grid change replaces.
+     - Every level of both revisions is signed off again from one commit
+       built from a clean checkout.
+     - open
+     - ``runs/signoff_revisions.rst``
+   * - C4
+     - minor
+     - The plan gave the partitions' M6 supply set as repeating every
+       16.128 um, while the grid script repeats it every 5.376 um, and its
+       power table took every macro at 3 mW while sign-off adds 3 mW to the
+       macro's Liberty power under the workload.
+     - The plan's grid table and IR shares are derived again from the
+       sign-off power, and say which figures rest on the typical-only macro
+       view.
+     - fixed
+     - *Variscite-ROB plan*, section Power grid
+   * - D1
+     - major
+     - The note on remaining margins gave the flow's own timing (bank setup
+       +12.7 ps) where sign-off read +2.2 ps.
+     - The margins come from the sign-off runs and flat timing of each
+       revision, for every target.
+     - open
+     - *Variscite-ROB integration notes*
+   * - D2
+     - minor
+     - The revision's own targets (hold uncertainty 10 ps, 90 ps transition
+       on data nets) stood only in ``eco/next_stepping.sdc``, so a revision
+       configuration that lost that file would still pass.
+     - The targets go into ``signoff/rob_LEVEL_eco.toml`` where the command
+       takes them.
+     - open
+     - ``signoff validate`` and the sdc check of each revision
+   * - D3
+     - minor
+     - The release rate on reordered traffic (3,574 a 1,000 cycles) has no
+       limit in the specification.
+     - Kept as a listed weakness with its cause, and the integration notes
+       give the rate to expect.
+     - listed
+     - ``+test=reorder``

@@ -37,12 +37,23 @@ extraction together.
 Supply feed points
 ------------------
 
-Sign-off feeds the top at points on its M7 straps where the chip's M8 straps
-cross them, taken at a pitch of 21.6 um for each net with VSS half a pitch
-above VDD. ``signoff/rob_top.power.toml`` lists the 900 points of each net.
-When the chip gives its own M8 grid, the pitch and offsets in
-``scripts/power_sources.py`` change, ``make power-sources`` writes the list
-again and the top's IR drop is judged anew.
+The top's supply pins are its vertical M7 straps, 0.544 um wide. VDD straps
+stand every 5.184 um with their centres 2.604 um from the die's origin, and
+VSS straps half a pitch east. Over the partitions' macros each strap is a
+bundle of three, 0.864 um apart. Sign-off feeds the top at points on these
+straps where the chip's M8 straps cross them, taken at a pitch of 21.6 um for
+each net with VSS half a pitch above VDD, and ``signoff/rob_top.power.toml``
+lists the 2,180 points of each net. The chip's M8 grid must land on every
+strap at least this often. When the chip gives its own grid, the pitch and
+first rows in ``flow/grid.tcl`` change, the top is laid out again (its M7
+bundles run to the nearest M8 row), ``make power-sources`` writes the list
+again, and the top's IR drop is judged anew.
+
+The IR figures count each partition's current as sign-off places it, spread
+evenly over the partition's pin pieces. With the partitions' own pin
+currents the top's straps drop more over the macros (up to 1.42%,
+``runs/supply_pattern.rst``), which the partitions' lower own drops make up
+within the 3% of each rail.
 
 The revision
 ------------

@@ -449,20 +449,40 @@ Layers and reserved M6 tracks
 Power grid
 ~~~~~~~~~~
 
+One pattern of vertical supply straps serves both levels. The partitions' M5
+straps and the top's M7 straps stand at one pitch (5.184 um) and one phase
+(the VDD strap's centre 2.604 um from the die's origin, VSS half a pitch
+east), so that a partition's current climbs from M5 through a VIA56 cut, a
+short M6 piece and VIA67 cuts into the M7 strap of its net above, without
+running along the 32 nm M6 wires. The pitch divides the top's bank pitch
+(77.76 um, fifteen times) and is nine 0.576 um origin steps, and every
+partition's origin in the top lies on a whole number of pitches. Over the
+macros, which draw most of each partition's current, every strap becomes a
+bundle of three, 0.864 um apart, in the partition's M5 and in the top's M7
+alike. The grid script sets the pattern once for both levels, the flow stops
+when a strap misses it, and the floorplan check requires a VIA67 cut on every
+pin piece.
+
 ========== ============ ======================================================
 Layer      Level        Use
 ========== ============ ======================================================
 M1, M2     every level  rails along the rows
-M5         every level  vertical straps, 0.12 um, a VDD and VSS pair every
-                        5.4 um, also joining the macros' M4 supply pins
+M5         every level  vertical straps, 0.12 um, on the supply pattern, in
+                        bundles of three over the macros (kept 3 um from a
+                        macro's pin edge), also joining the macros' M4
+                        supply pins
 M6         partitions   minimum-width wires on the free tracks only. VDD takes
                         the four free tracks of two track triples and VSS the
                         next four, and the set repeats every 28 triples
-                        (16.128 um). Supply pins.
+                        (5.376 um). The supply pins are the 0.544 um pieces
+                        of these wires where they cross an M5 strap of their
+                        net.
 M6         top          horizontal straps outside the partitions, 0.288 um,
                         a pair every 5.4 um
-M7         top          vertical straps over the whole die, 0.544 um, a pair
-                        every 10.8 um. Supply pins.
+M7         top          vertical straps, 0.544 um, on the supply pattern over
+                        the whole die, and bundles over the partitions'
+                        bundles, each running on to the nearest M8 row of its
+                        net. Supply pins.
 ========== ============ ======================================================
 
 A stock 0.288 um M6 strap would cover one or two reserved tracks, so the
@@ -470,23 +490,42 @@ partition wires are drawn at minimum width on the free tracks. Each crossing
 of such a wire with an M5 strap of its net has one VIA56 cut, west of the
 strap centre on the first free track of a triple and east of it on the
 second, because cuts on neighbouring tracks break the V5 spacing. The top's
-VIA67 cuts down to the partition pins are staggered by half a cut pitch for
-the same reason one layer up. Sign-off feeds the top at points on the M7
-straps where the chip's M8 grid lands. We assume an M8 pitch of 21.6 um until
-the chip gives its own.
+three VIA67 cuts on each pin piece are staggered by half a cut pitch for the
+same reason one layer up. Sign-off feeds the top at points on the M7 straps
+where the chip's M8 grid lands. We assume an M8 pitch of 21.6 um for each net
+until the chip gives its own.
 
 The static IR drop limit of 3% per rail is shared out because the drops of
-the levels add.
+the levels add: 2.0% (14 mV at 0.70 V) in each partition and 1.0% (7 mV) at
+the top. Sign-off takes each macro at the power that its Liberty view gives
+under the workload (6.46 mW for the register file, from a typical-only view)
+plus the 3 mW that the limits add, so 9.46 mW a macro.
 
-=============== ======== ================ ========== =================
-Level           Share    At 0.70 V (TT)   Macros     Macro power
-=============== ======== ================ ========== =================
-each bank       2.0%     14 mV            10         30 mW
-tagger          2.0%     14 mV            8          24 mW
-top             1.0%     7 mV             none       carries all 144 mW
-=============== ======== ================ ========== =================
+=============== ======== ========== ============ ============ ===============
+Level           Share    Macros     Macro power  Level power  Supply current
+=============== ======== ========== ============ ============ ===============
+each bank       2.0%     10         94.5 mW      110.5 mW     158 mA
+tagger          2.0%     8          75.7 mW      86.5 mW      124 mA
+top             1.0%     none       none         551 mW       787 mA
+=============== ======== ========== ============ ============ ===============
 
-Every macro is taken at 3 mW. The logic's share comes from the workload run.
+The level power is sign-off's on the workload run at TT, and the top's
+includes its partitions. The macro figures rest on the typical-only macro
+view, so the drop at other corners is not known beyond it.
+
+Sign-off's run at a partition holds the partition's pin pieces ideal and
+writes the current of every wire and via. Its run at the top takes each
+partition as one instance with that level's power and places the current at
+the middles of the partition's pin shapes, as the top's current file shows,
+which spreads it evenly over the pieces. In the chip the current leaves at
+the pieces as the partition's own run distributes it, mostly under the
+macros. ``scripts/strap_drop.py`` reads a partition's own pin currents (the
+VIA56 cuts under its pieces) as loads on the top's M7 straps, each strap fed
+without loss at the M8 rows, and gives the worst drop for both placements.
+The difference between the two is the margin that the split must hold: the
+partition's own drop and the top's drop with the partition's own currents
+must stay within 3% together, and the figures of ``runs/supply_pattern.rst``
+show that they do.
 
 Clock tree
 ~~~~~~~~~~
