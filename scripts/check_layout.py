@@ -38,9 +38,9 @@ def read_pending(path):
             if not line.strip() or line.startswith("#"):
                 continue
             item = line.split()[0]
-            if ":" not in item:
-                raise ValueError(f"{path}:{number}: row without level:check")
-            listed.add(item)
+            # Rows of the project's own checks have keys without a level.
+            if ":" in item:
+                listed.add(item)
     return listed
 
 
