@@ -139,6 +139,15 @@ check-power-sources-refuses: $(power_sources_def)
 	  || { cat build/checks/cases/power_sources.log; exit 1; }
 	@echo "check-power-sources refuses tests/cases/power_sources_bad.toml:"; grep '^FAIL' build/checks/cases/power_sources.log
 
+# TOP STRAPS AGAINST THE PARTITIONS' OWN PIN CURRENTS
+# Reads each partition's current files from its whole sign-off run.
+.PHONY: strap-drop
+strap-drop: build/top/pnr/final.def
+	python3 scripts/strap_drop.py --partition bank --ir-dir build/signoff/rob_bank/ir --top-def $< --inst u_bank0 \
+	  --width 0.544 --settings build/bank/pnr/6_final.settings --top-settings $(power_sources_settings)
+	python3 scripts/strap_drop.py --partition tagger --ir-dir build/signoff/rob_tagger/ir --top-def $< --inst u_tagger \
+	  --width 0.544 --settings build/tagger/pnr/6_final.settings --top-settings $(power_sources_settings)
+
 # EQUIVALENCE OF THE LAST NETLISTS
 # Each level's netlist written from its routed layout, against the RTL.
 .PHONY: equiv-final

@@ -36,12 +36,20 @@ signoff_revisions   bank ECO    sign-off     +2.2       0         +12.2     -   
 signoff_revisions   tagger ECO  sign-off     +32.0      0         +12.4     -          0          2,961.2
 signoff_revisions   rob_top     sign-off     +29.8      0         +14.4     -          0          9,537.4
 signoff_revisions   top ECO     sign-off     +29.8      0         +10.7     -          0          9,537.9
+supply_pattern      rob_bank    6_final      +9.8       0         +17.6     0          0          7,719.3
+supply_pattern      rob_tagger  6_final      +13.9      0         +16.8     0          0          3,048.2
+supply_pattern      rob_top     6_final      +0.7       0         +17.4     0          0          9,663.6
+supply_pattern      rob_top     fix          +13.8      0         +14.7     -          0          9,666.9
+signoff_pattern     rob_bank    sign-off     +4.9       0         +17.0     -          0          7,719.3
+signoff_pattern     rob_tagger  sign-off     +19.7      0         +17.2     -          0          3,048.2
+signoff_pattern     bank ECO    sign-off     +5.7       0         +12.0     -          0          7,720.3
+signoff_pattern     tagger ECO  sign-off     +19.2      0         +12.2     -          0          3,061.7
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
 reorder.rst, layout_close.rst, signoff_first.rst, layout_final.rst,
 signoff_final.rst, fix_top.rst, eco_revision.rst, signoff_revisions.rst,
-ir_top.rst.
+ir_top.rst, supply_pattern.rst, signoff_pattern.rst.
 The layout_ci row is the CI build of commit bb4531e, from which the repair
 stages start. Revision rows give hold with 10 ps of uncertainty.
 
