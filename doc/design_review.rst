@@ -315,8 +315,8 @@ finding repeats a P finding, its row names it.
      - Bundles of three straps per net, 0.864 um apart, over every macro in
        the partitions' M5 and above them in the top's M7, each top bundle
        running on to the nearest M8 row of its net.
-     - see run record
-     - top power and ir (``runs/supply_pattern.rst``)
+     - fixed (top IR 0.54% and 0.38%)
+     - the top's whole sign-off run (``runs/signoff_pattern.rst``)
    * - P4
      - serious
      - The bank's slot column draws about 76 of 110 mW under one or two
@@ -325,9 +325,9 @@ finding repeats a P finding, its row names it.
      - The top's bundles are sized from the partitions' own pin currents
        (``scripts/strap_drop.py``), and the plan states how sign-off places
        a partition's current and the margin between the two placements.
-     - see run record
-     - ``scripts/strap_drop.py`` on each partition's current files
-       (``runs/supply_pattern.rst``)
+     - fixed (2.35% at worst across the levels)
+     - ``make strap-drop`` on each partition's current files
+       (``runs/signoff_pattern.rst``)
    * - P5
      - minor
      - A pitch that does not match the partition pattern leaves new straps
@@ -350,7 +350,7 @@ finding repeats a P finding, its row names it.
      - major
      - As P3 and P4.
      - As P3 and P4.
-     - see run record
+     - fixed
      - as P3 and P4
    * - C3
      - major

@@ -34,6 +34,18 @@ partitions only through their models. Flat timing (``make flat-timing``,
 ``REVISION=eco`` for the revision) reads every level's netlist and
 extraction together.
 
+Release rate on reordered traffic
+---------------------------------
+
+The specification sets no rate for traffic reordered inside buckets, and the
+block does not hold full rate on it. On the bench's reorder run (tags swapped
+inside buckets, up to 15 apart, on all four lanes at full load) it releases
+3,574 descriptors a 1,000 cycles against 4,000 for in-order traffic. Almost
+every reordered descriptor passes through a window, the drain falls behind on
+some windows, and arrivals 16 or more tags ahead of a lagging window's head
+wait for it. A traffic manager should plan for about 89% of full rate while
+most of a pipe's traffic is reordered, and for full rate on in-order traffic.
+
 Supply feed points
 ------------------
 

@@ -44,6 +44,7 @@ signoff_pattern     rob_bank    sign-off     +4.9       0         +17.0     -   
 signoff_pattern     rob_tagger  sign-off     +19.7      0         +17.2     -          0          3,048.2
 signoff_pattern     bank ECO    sign-off     +5.7       0         +12.0     -          0          7,720.3
 signoff_pattern     tagger ECO  sign-off     +19.2      0         +12.2     -          0          3,061.7
+signoff_pattern     rob_top     sign-off     +12.0      0         +14.6     -          0          9,666.9
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,

@@ -3,89 +3,89 @@ rob_bank,bench_cut_through_cycles,10
 rob_bank,bench_descriptors_per_kcycle,4000
 rob_bank,bench_reorder_descriptors_per_kcycle,3574
 rob_bank,bench_tag_latency_cycles,2
-rob_bank,cell_area_um2,7788.13
+rob_bank,cell_area_um2,7719.34
 rob_bank,core_area_um2,18517.8
 rob_bank,die_area_um2,19559.1
 rob_bank,excepted_endpoints,248
 rob_bank,exceptions,10
-rob_bank,hold_slack_ns,0.017206
+rob_bank,hold_slack_ns,0.017008
 rob_bank,max_delays_ns,0.851
 rob_bank,period_ns,0.851
-rob_bank,power_mw,110.346
-rob_bank,setup_slack_ns,0.002222
+rob_bank,power_mw,110.432
+rob_bank,setup_slack_ns,0.004905
 rob_bank,synth_cells,45602
 rob_bank,timed_endpoints,29866
-rob_bank,wire_length_um,474937
+rob_bank,wire_length_um,471245
 rob_bank_eco,bench_cut_through_cycles,10
 rob_bank_eco,bench_descriptors_per_kcycle,4000
 rob_bank_eco,bench_reorder_descriptors_per_kcycle,3574
 rob_bank_eco,bench_tag_latency_cycles,2
-rob_bank_eco,cell_area_um2,7788.64
+rob_bank_eco,cell_area_um2,7720.27
 rob_bank_eco,core_area_um2,18517.8
 rob_bank_eco,die_area_um2,19559.1
-rob_bank_eco,eco_changed_pct,0.0356633
+rob_bank_eco,eco_changed_pct,0.0935422
 rob_bank_eco,excepted_endpoints,248
 rob_bank_eco,exceptions,10
-rob_bank_eco,hold_slack_ns,0.012206
+rob_bank_eco,hold_slack_ns,0.012016
 rob_bank_eco,max_delays_ns,0.851
 rob_bank_eco,period_ns,0.851
-rob_bank_eco,power_mw,110.347
-rob_bank_eco,setup_slack_ns,0.002222
+rob_bank_eco,power_mw,110.432
+rob_bank_eco,setup_slack_ns,0.005727
 rob_bank_eco,synth_cells,45602
 rob_bank_eco,timed_endpoints,29866
-rob_bank_eco,wire_length_um,474939
+rob_bank_eco,wire_length_um,471251
 rob_tagger,bench_cut_through_cycles,10
 rob_tagger,bench_descriptors_per_kcycle,4000
 rob_tagger,bench_reorder_descriptors_per_kcycle,3574
 rob_tagger,bench_tag_latency_cycles,2
-rob_tagger,cell_area_um2,2960.85
+rob_tagger,cell_area_um2,3048.23
 rob_tagger,core_area_um2,8241.32
 rob_tagger,die_area_um2,8946.75
 rob_tagger,excepted_endpoints,184
 rob_tagger,exceptions,10
-rob_tagger,hold_slack_ns,0.017382
+rob_tagger,hold_slack_ns,0.017247
 rob_tagger,max_delays_ns,0.851
 rob_tagger,period_ns,0.851
-rob_tagger,power_mw,86.5104
-rob_tagger,setup_slack_ns,0.03199
+rob_tagger,power_mw,86.3323
+rob_tagger,setup_slack_ns,0.019688
 rob_tagger,synth_cells,15716
 rob_tagger,timed_endpoints,16034
-rob_tagger,wire_length_um,112658
+rob_tagger,wire_length_um,114036
 rob_tagger_eco,bench_cut_through_cycles,10
 rob_tagger_eco,bench_descriptors_per_kcycle,4000
 rob_tagger_eco,bench_reorder_descriptors_per_kcycle,3574
 rob_tagger_eco,bench_tag_latency_cycles,2
-rob_tagger_eco,cell_area_um2,2961.24
+rob_tagger_eco,cell_area_um2,3061.73
 rob_tagger_eco,core_area_um2,8241.32
 rob_tagger_eco,die_area_um2,8946.75
-rob_tagger_eco,eco_changed_pct,0.12592
+rob_tagger_eco,eco_changed_pct,1.32028
 rob_tagger_eco,excepted_endpoints,184
 rob_tagger_eco,exceptions,10
-rob_tagger_eco,hold_slack_ns,0.012382
+rob_tagger_eco,hold_slack_ns,0.012205
 rob_tagger_eco,max_delays_ns,0.851
 rob_tagger_eco,period_ns,0.851
-rob_tagger_eco,power_mw,86.5121
-rob_tagger_eco,setup_slack_ns,0.032032
+rob_tagger_eco,power_mw,86.3454
+rob_tagger_eco,setup_slack_ns,0.019242
 rob_tagger_eco,synth_cells,15716
 rob_tagger_eco,timed_endpoints,16034
-rob_tagger_eco,wire_length_um,112663
+rob_tagger_eco,wire_length_um,114208
 rob_top,bench_cut_through_cycles,10
 rob_top,bench_descriptors_per_kcycle,4000
 rob_top,bench_reorder_descriptors_per_kcycle,3574
 rob_top,bench_tag_latency_cycles,2
-rob_top,cell_area_um2,9537.43
+rob_top,cell_area_um2,9666.89
 rob_top,core_area_um2,203903
 rob_top,die_area_um2,207510
 rob_top,excepted_endpoints,192
 rob_top,exceptions,14
-rob_top,hold_slack_ns,0.014399
+rob_top,hold_slack_ns,0.014586
 rob_top,max_delays_ns,0.851
 rob_top,period_ns,0.851
-rob_top,power_mw,551.207
-rob_top,setup_slack_ns,0.029753
+rob_top,power_mw,552.247
+rob_top,setup_slack_ns,0.011964
 rob_top,synth_cells,31984
 rob_top,timed_endpoints,64878
-rob_top,wire_length_um,863252
+rob_top,wire_length_um,867561
 rob_top_eco,bench_cut_through_cycles,10
 rob_top_eco,bench_descriptors_per_kcycle,4000
 rob_top_eco,bench_reorder_descriptors_per_kcycle,3574

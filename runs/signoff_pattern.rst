@@ -21,7 +21,7 @@ rob_bank         1e6a80d      PASS        nothing (28 passed, 6 not applicable)
 rob_tagger       1e6a80d      PASS        nothing (28 passed, 6 not applicable)
 rob_bank_eco     bbd6311      PASS        nothing (29 passed, 5 not applicable)
 rob_tagger_eco   1e6a80d      PASS        nothing (29 passed, 5 not applicable)
-rob_top          1e6a80d      see below
+rob_top          1e6a80d      FAIL        lvs alone (28 passed, 5 not applicable)
 rob_top_eco      not run      -           no whole run of the revision on this top
 ================ ============ =========== ===============================================
 
@@ -82,3 +82,40 @@ With each partition's own drop added, the chip's worst rail is the tagger's
 VSS at 0.93% + 1.42% = 2.35%, within 3%. The script refuses a file that is
 not a current file (a voltage file given in its place fails on its column
 count).
+
+Top run
+-------
+
+The top's run took about 107 minutes. Every check passed but lvs::
+
+    PASS  slack        36 of 36 items passed, 3497 s
+    PASS  drc          3 of 3 items passed, 4509 s
+    PASS  ir           2 of 2 items passed, 5961 s
+            note: static, with ideal supplies: VDD at the 2180 points of power.sources; VSS at the 2180 points of power.sources
+    FAIL  lvs          6 of 7 items passed, 2836 s
+            fail shorts: 1 shorts: VDD to VSS to _16968_ to clknet_3_1_0_ring_clk
+    SIGNOFF FAIL rob_top (not signed off): 28 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ============ ============
+Figure                           Before       rob_top
+================================ ============ ============
+IR drop, VDD (limit 1.0%)        7.14%        0.54%
+IR drop, VSS (limit 1.0%)        4.30%        0.38%
+Setup slack, worst corner (ps)   +29.8        +12.0
+Hold slack, worst corner (ps)    +14.4        +14.6
+Clock skew, own registers (ps)   34.6         51.7
+Port skew (ps)                   18.2         29.5
+Power at the workload (mW)       551.2        552.2
+================================ ============ ============
+
+The IR miss of ``runs/ir_top.rst`` is closed. The short was not found in the
+time of this run. The top's DEF holds no overlap between either signal net and
+any VDD or VSS shape on the same layer (read with the floorplan check's DEF
+reader), so the fault lies in the GDS, where the partitions are traced only
+to their pins, and the new pin pieces and the top's M7 bundles are the first
+suspects. The base top runs on the old grid traced clean. The miss stands in
+``signoff/pending`` as rob_top:lvs, and the revision's top was not run.
+
+``runs/signoff.csv`` holds the figures of these runs for every level but the
+top's revision, whose rows are still those of its run on the old grid
+(``runs/signoff_revisions.rst``).
