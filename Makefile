@@ -60,7 +60,7 @@ signoff: layout fix-top
 	$(MAKE) --no-print-directory signoff-rob_bank
 	$(MAKE) --no-print-directory signoff-rob_tagger
 	$(MAKE) --no-print-directory signoff-rob_top
-	$(MAKE) --no-print-directory checks check-floorplan check-layout flat-timing
+	$(MAKE) --no-print-directory checks check-floorplan check-layout check-partition-wiring flat-timing
 
 $(addprefix signoff-rob_,$(LEVELS)): signoff-rob_%:
 	$(SIGNOFF) run signoff/rob_$*.toml -j $(SIGNOFF_CORES)
@@ -73,7 +73,7 @@ signoff-eco: eco
 	$(MAKE) --no-print-directory signoff-eco-rob_bank
 	$(MAKE) --no-print-directory signoff-eco-rob_tagger
 	$(MAKE) --no-print-directory signoff-eco-rob_top
-	$(MAKE) --no-print-directory check-eco
+	$(MAKE) --no-print-directory check-eco check-partition-wiring-eco
 
 $(addprefix signoff-eco-rob_,$(LEVELS)): signoff-eco-rob_%:
 	$(SIGNOFF) run signoff/rob_$*_eco.toml -j $(SIGNOFF_CORES)
@@ -95,6 +95,29 @@ check-layout-refuses:
 	@for says in 'FAIL setup_wns_ss_ps' 'FAIL router_violations' 'FAIL grid_faults missing'; do \
 	  grep -q "^$$says" build/checks/cases/layout.log || { cat build/checks/cases/layout.log; exit 1; }; done
 	@echo "check-layout refuses tests/cases/check_layout_bad.summary:"; grep '^FAIL' build/checks/cases/layout.log
+
+# PARTITION WIRING
+# The top's routed wiring on M1 to M6 touches no wire of another net that a partition copy draws
+# beneath it. The refusal case adds one M6 wire along a supply track of the second bank.
+.PHONY: check-partition-wiring check-partition-wiring-eco check-partition-wiring-refuses
+wiring_parts = $(foreach part,bank tagger,--partition rob_$(part)=$(1)/$(part)/$(2)/6_final.def)
+
+check-partition-wiring: build/top/fix/final.gds
+	python3 scripts/check_partition_wiring.py --def $(final_dir_top)/6_final.def \
+	  $(call wiring_parts,build,pnr) $(pnr_check_lefs)
+
+check-partition-wiring-eco: eco
+	python3 scripts/check_partition_wiring.py --def build/top/eco/6_final.def \
+	  $(call wiring_parts,build,eco) $(pnr_check_lefs)
+
+check-partition-wiring-refuses: build/top/fix/final.gds
+	@mkdir -p build/checks/cases
+	python3 tests/cases/cross_partition_wire.py --def $(final_dir_top)/6_final.def \
+	  --lef build/bank/pnr/rob_bank.lef --master rob_bank --inst u_bank1 --out build/checks/cases/top_cross_wire.def
+	! python3 scripts/check_partition_wiring.py --def build/checks/cases/top_cross_wire.def \
+	  $(call wiring_parts,build,pnr) $(pnr_check_lefs) > build/checks/cases/top_cross_wire.log
+	grep '^  u_bank1 M6: top net case_cross_wire touches partition net VDD' build/checks/cases/top_cross_wire.log
+	grep '^FAIL no top shape touches' build/checks/cases/top_cross_wire.log
 
 # REVISION LIMITS
 # The revision may add or resize up to 3% of a level's cells, move none of them more than two rows and
@@ -157,8 +180,8 @@ equiv-final:
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, so that one failure does not hide the others. The partitions' flows run
 # side by side before the top's.
-CI_STEPS = lock-check signoff-function synth layout-partitions layout-top fix-top check-layout check-floorplan checks \
-  checks-refuses check-floorplan-refuses check-layout-refuses check-power-sources check-power-sources-refuses \
+CI_STEPS = lock-check signoff-function synth layout-partitions layout-top fix-top check-layout check-floorplan check-partition-wiring checks \
+  checks-refuses check-floorplan-refuses check-partition-wiring-refuses check-layout-refuses check-power-sources check-power-sources-refuses \
   check-eco-refuses flat-timing flat-timing-refuses early equiv-final
 
 .PHONY: ci ci-steps layout-partitions check-floorplan

@@ -11,8 +11,9 @@ read_settings $out/6_final.settings
 
 # LEF ABSTRACT
 # M1 to M5 are closed over the whole block but for the pin ends at its edges.
-# On M6 only the bands of free tracks are closed, so the reserved tracks stay
-# open to the top, and the supply wires on free tracks are the block's pins.
+# On M6 the free tracks are closed and the reserved tracks stay open to the
+# top. The supply wires on free tracks are closed too, but for their pin
+# pieces under the top's M7 straps.
 
 proc lef_rect {out x0 y0 x1 y1} {
   puts $out [format "      RECT %.4f %.4f %.4f %.4f ;" \
@@ -94,20 +95,41 @@ proc write_abstract {path} {
   set origin [dbu $::record(m6_reserved_origin)]
   set half [expr {[[$tech findLayer M6] getWidth] / 2}]
   set supply {}
+  set pieces {}
   foreach net_name {VDD VSS} {
     foreach bpin [[$block findBTerm $net_name] getBPins] {
       foreach box [$bpin getBoxes] {
-        dict set supply [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) / $step}] 1
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict set supply [expr {($centre - $origin) / $step}] 1
+        dict lappend pieces $centre [list [$box xMin] [$box xMax]]
       }
     }
   }
   puts $out "    LAYER M6 ;"
   for {set index 0} {$origin + ($index + 1) * $step <= [$die yMax]} {incr index} {
-    if {[dict exists $supply $index]} {
+    set y [expr {$origin + $index * $step}]
+    if {![dict exists $supply $index]} {
+      lef_rect $out 0 [expr {$y + $pitch - $half}] [$die xMax] [expr {$y + 2 * $pitch + $half}]
       continue
     }
-    set y [expr {$origin + $index * $step}]
-    lef_rect $out 0 [expr {$y + $pitch - $half}] [$die xMax] [expr {$y + 2 * $pitch + $half}]
+    # A band that carries supply wires: each free track is closed along its
+    # whole length but for the pin pieces on it. The wires run on between the
+    # pieces in the block's own drawing, so the top must not route there.
+    foreach centre [list [expr {$y + $pitch}] [expr {$y + 2 * $pitch}]] {
+      set x 0
+      if {[dict exists $pieces $centre]} {
+        foreach piece [lsort -integer -index 0 [dict get $pieces $centre]] {
+          lassign $piece x0 x1
+          if {$x0 > $x} {
+            lef_rect $out $x [expr {$centre - $half}] $x0 [expr {$centre + $half}]
+          }
+          set x [expr {max($x, $x1)}]
+        }
+      }
+      if {$x < [$die xMax]} {
+        lef_rect $out $x [expr {$centre - $half}] [$die xMax] [expr {$centre + $half}]
+      }
+    }
   }
   puts $out "  END"
   puts $out "END $name"
