@@ -202,6 +202,16 @@ proc repair_limits {margin} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Setup is repaired to the level's setup_margin where its settings give one,
+# and to zero slack elsewhere.
+proc repair_setup {} {
+  if {[info exists ::setup_margin]} {
+    repair_timing -setup -setup_margin $::setup_margin
+  } else {
+    repair_timing -setup
+  }
+}
+
 # Shift paths get hold repair too, so scan_en is free while it runs. The
 # delay cells, barred from every other repair, take the macros' 50 ps of hold
 # in a few cells an input.

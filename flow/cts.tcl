@@ -37,7 +37,7 @@ estimate_parasitics -placement
 # LIMITS, SETUP AND HOLD
 
 repair_limits $slew_margin
-repair_timing -setup
+repair_setup
 
 repair_hold $hold_margin
 

@@ -64,10 +64,32 @@ if {$revision} {
 global_route -start_incremental
 
 # Outside the revision, which may remove no cell, a delay cell comes off a
-# path under the setup margin where the hold slack through it stays 45 ps
-# above the hold margin, more than the slowest delay cell gives at FF. On
-# the first fix, tag_rsp_tag[34] kept 65 ps of hold behind a 26 ps cell and
-# missed setup by 9 ps in flat timing.
+# path under the setup margin where the hold slack through it, less the
+# cell's own shortest delay, stays eco_trim_reserve above the hold margin.
+# The reserve covers the rerouted wires and flat timing, which read hold at
+# FF 4 to 6 ps worse than the top's own timing. A fixed 45 ps in place of
+# the cell's delay kept HB1xp67 cells of 18 ps at FF on the fp_* input
+# paths of the top with closed supply tracks, which then missed setup.
+set eco_trim_reserve 3
+
+# A path that a partition launches is timed here through the partition's
+# view, whose clock pessimism removal reads hold over 30 ps better than flat
+# timing: tag_rsp_bucket[43] read +32 ps here and -3.2 ps flat once its four
+# delay cells had come off. Cells whose shortest path starts in a partition
+# keep their delay cells and flavours.
+proc hold_from_partition {pin} {
+  set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 0
+  }
+  set start [get_property [lindex $paths 0] startpoint]
+  if {[get_property $start is_port]} {
+    return 0
+  }
+  set cell [get_property [get_property $start instance] liberty_cell]
+  return [string match rob_* [get_property $cell name]]
+}
+
 set trimmed 0
 if {!$revision} {
   set names {}
@@ -78,7 +100,17 @@ if {!$revision} {
   }
   foreach name $names {
     set pin [get_pins $name/Y]
-    if {[get_property $pin slack_max] < $eco_setup_margin && [get_property $pin slack_min] > $eco_hold_margin + 45} {
+    if {[get_property $pin slack_max] >= $eco_setup_margin || [hold_from_partition $pin]} {
+      continue
+    }
+    # The cell's own shortest delay, rise and fall, from the arrivals at its
+    # input and output.
+    set input [get_pins $name/A]
+    set delay 0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property $pin arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
+    }
+    if {[get_property $pin slack_min] - $delay > $eco_hold_margin + $eco_trim_reserve} {
       remove_buffers $name
       incr trimmed
     }
@@ -86,11 +118,90 @@ if {!$revision} {
   puts "eco: $trimmed delay cells taken off late paths"
 }
 
+# Outside the revision, the cells of each path still under the setup margin
+# take the next faster threshold voltage, delay cells too, one cell at a
+# time. A swap stays only if the path's end gains, the worst setup slack
+# does not fall, and hold through the cell and everywhere keeps the margin
+# and reserve of the trimming above. The footprint stays, so no cell moves.
+proc faster_flavour {name} {
+  foreach {slow fast} {_R _L _L _SL} {
+    if {[string match *$slow $name]} {
+      set candidate [string range $name 0 end-[string length $slow]]$fast
+      if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return ""
+}
+
+proc swap_flavours {limit hold_floor} {
+  set swapped 0
+  set paths [find_timing_paths -path_delay max -slack_max $limit -group_path_count 200 -endpoint_path_count 1]
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_property $pin instance]
+      set master [get_property [get_property $inst liberty_cell] name]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+        continue
+      }
+      set faster [faster_flavour $master]
+      if {$faster eq "" || [hold_from_partition $pin]} {
+        continue
+      }
+      set end_before [get_property $endpoint slack_max]
+      set worst_before [sta::worst_slack -max]
+      set hold_before [sta::worst_slack -min]
+      replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+      set end_after [get_property $endpoint slack_max]
+      set hold_here [get_property $pin slack_min]
+      set hold_after [sta::worst_slack -min]
+      if {$end_after > $end_before && [sta::worst_slack -max] >= $worst_before
+          && $hold_here >= $hold_floor && $hold_after >= min($hold_before, $hold_floor)} {
+        incr swapped
+        puts [format "eco: %s %s to %s, end %s %.1f to %.1f ps" [get_full_name $inst] $master $faster \
+          [get_full_name $endpoint] $end_before $end_after]
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
+  return $swapped
+}
+
+if {!$revision} {
+  unset_case_analysis [get_ports scan_en]
+  puts "eco: [swap_flavours $eco_setup_margin [expr {$eco_hold_margin + $eco_trim_reserve}]] cells on late paths swapped to a faster threshold voltage"
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 repair_limits $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering {*}$frozen_moves
+# The revision repairs setup by sizing alone, then hold. The base fix gains
+# its setup from the delay cells taken off above, and repairs hold only where
+# a path is under the hold margin: the hold repair also pads endpoints that
+# meet hold narrowly, by smaller and slower drivers. On the top with closed
+# supply tracks it so left rebuffer9288 on fp_bucket[11] a size smaller and
+# in RVT, and that path went from +26.8 to -8.8 ps.
+# The base fix's sizing, at the 15 ps margin or at 5, was taken back whole on
+# the top with closed supply tracks. It aims at 5 ps, above the 2 ps that
+# sign-off read worse than the flow at the top, one timed step at a time.
+if {$revision} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering {*}$frozen_moves
+} else {
+  repair_timing -setup -setup_margin 5 -skip_buffering {*}$frozen_moves {*}[few_cells_repair_options]
+}
 unset_dont_use $::delay_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin {*}$frozen_moves
+set worst_hold [sta::worst_slack -min]
+puts "eco: worst hold slack [format %.1f $worst_hold] ps before the hold repair"
+if {$revision || $worst_hold < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$frozen_moves
+}
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::delay_cells
 

@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_limits $slew_margin
-repair_timing -setup
+repair_setup
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose

@@ -37,7 +37,7 @@ set before [timing_figures]
 global_route -start_incremental
 trim_delay_cells $hold_margin
 repair_limits $slew_margin
-repair_timing -setup
+repair_setup
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
