@@ -202,6 +202,11 @@ puts "eco: worst hold slack [format %.1f $worst_hold] ps before the hold repair"
 if {$revision || $worst_hold < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin {*}$frozen_moves
 }
+# A level may let its revision's late paths take faster flavours after the
+# hold repair too (eco_revision_swaps 1), under the same guards.
+if {$revision && [info exists ::eco_revision_swaps] && $::eco_revision_swaps} {
+  puts "eco: [swap_flavours $eco_setup_margin [expr {$eco_hold_margin + $eco_trim_reserve}]] cells on late paths swapped to a faster threshold voltage after the hold repair"
+}
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::delay_cells
 
