@@ -123,6 +123,12 @@ if {!$revision} {
 # time. A swap stays only if the path's end gains, the worst setup slack
 # does not fall, and hold through the cell and everywhere keeps the margin
 # and reserve of the trimming above. The footprint stays, so no cell moves.
+# The swaps reach paths under the level's eco_swap_margin where its settings
+# give one, else under the setup margin.
+if {![info exists ::eco_swap_margin]} {
+  set eco_swap_margin $eco_setup_margin
+}
+
 proc faster_flavour {name} {
   foreach {slow fast} {_R _L _L _SL} {
     if {[string match *$slow $name]} {
@@ -176,7 +182,7 @@ proc swap_flavours {limit hold_floor} {
 
 if {!$revision} {
   unset_case_analysis [get_ports scan_en]
-  puts "eco: [swap_flavours $eco_setup_margin [expr {$eco_hold_margin + $eco_trim_reserve}]] cells on late paths swapped to a faster threshold voltage"
+  puts "eco: [swap_flavours $eco_swap_margin [expr {$eco_hold_margin + $eco_trim_reserve}]] cells on late paths swapped to a faster threshold voltage"
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -205,7 +211,7 @@ if {$revision || $worst_hold < $eco_hold_margin} {
 # A level may let its revision's late paths take faster flavours after the
 # hold repair too (eco_revision_swaps 1), under the same guards.
 if {$revision && [info exists ::eco_revision_swaps] && $::eco_revision_swaps} {
-  puts "eco: [swap_flavours $eco_setup_margin [expr {$eco_hold_margin + $eco_trim_reserve}]] cells on late paths swapped to a faster threshold voltage after the hold repair"
+  puts "eco: [swap_flavours $eco_swap_margin [expr {$eco_hold_margin + $eco_trim_reserve}]] cells on late paths swapped to a faster threshold voltage after the hold repair"
 }
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::delay_cells

@@ -43,4 +43,5 @@ set clock_max_skew 30                    ;# routing adds up to 30 ps over 488 um
 set hold_margin 15                      ;# 5 ps more uncertainty later, 10 ps for routing and flat timing
 set setup_margin 12                     ;# flat timing reads output ports 9 ps worse, sign-off 2 ps
 set eco_revision_swaps 1                 ;# the revision's hold repair took setup from +11.2 to +1.5 ps
+set eco_swap_margin 30                   ;# sign-off read the fp_* inputs 15 ps worse than the flow (its reference register 21 ps later)
 set slew_margin 25                      ;# percent of 120 ps, for a later 90 ps limit on data nets
