@@ -295,7 +295,11 @@ finding repeats a P finding, its row names it.
        crossings, with a VIA56 cut below and VIA67 cuts above.
      - fixed
      - partition and top runs of power and ir on the new grid
-       (``runs/supply_pattern.rst``)
+       (``runs/supply_pattern.rst``). The abstracts first left the supply
+       wires between the pieces open on M6, and the top's lvs found the top
+       routed over them; they are now closed, and ``make
+       check-partition-wiring`` finds top wires touching a partition's wires
+       of another net (``runs/partition_wiring.rst``)
    * - P2
      - serious
      - No pitch of 10.8 or 5.4 um fits the 77.76 um bank pitch on the
@@ -359,8 +363,10 @@ finding repeats a P finding, its row names it.
        revisions were made from layouts that the grid change replaces.
      - Every level of both revisions is signed off again from one commit
        built from a clean checkout.
-     - open
-     - ``runs/signoff_revisions.rst``
+     - open: the four partition runs are from a clean checkout of 5d1a9d6
+       and the base top's from 2507df6, whose partition layouts are the same
+       byte for byte; the revision's top has no run on this layout
+     - ``runs/signoff_closure.rst``
    * - C4
      - minor
      - The plan gave the partitions' M6 supply set as repeating every

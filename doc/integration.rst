@@ -18,7 +18,8 @@ View            Contents
 =============== ==================================================================
 ``.gds``        routed layout, the partitions' GDS merged into the top's
 ``.lef``        abstract. A partition's keeps every third M6 track open for the
-                top, and the top's closes every layer it uses but for its pins
+                top and closes its M6 supply wires but for the pin pieces;
+                the top's closes every layer it uses but for its pins
 ``.ss.lib``     timing view at SS, FF and TT, each written in a session with
 ``.ff.lib``     its corner alone, from the functional SDC without port drivers
 ``.tt.lib``

@@ -442,7 +442,9 @@ Layers and reserved M6 tracks
   from the first track at y = 0.016 um, so every 0.192 um) stays free of
   partition wires, supply wires included. These tracks carry the top's
   crossbar and egress buses and the chip's pipe buses. A partition's abstract
-  view must leave them open.
+  view must leave them open, and close the partition's M6 supply wires on
+  the free tracks between their pin pieces, which the top's wires must not
+  touch (``make check-partition-wiring``).
 - M6 is horizontal, so the buses to banks 1 to 3 and from banks 0 to 2 cross
   the banks on the reserved tracks (see `M6 track use`_).
 

@@ -83,7 +83,24 @@ What decided each step:
   path's end gains, the worst setup slack does not fall and hold through the
   cell stays 11 ps or more. 136 cells changed flavour, no cell moved.
 
-Flat timing of the kept layout (``make flat-timing``): setup +9.4 ps at SS,
+The whole sign-off run of this top (started at a88ee69, ``-j 6``) passed
+lvs, drc, power, electrical, parasitics and the rest up to slack, and failed
+there::
+
+    PASS  lvs          7 of 7 items passed, 2002 s
+    FAIL  slack        35 of 36 items passed, 4520 s
+            fail setup/func/SS: -0.003727 ns (at least 0), fp_valid[2] to u_ingress.input_valid[2]$_DFF_P_/D; 9 of 31963 endpoints miss, by 0.01225 ns in all
+
+Sign-off takes the ports' reference register from its own arrivals
+(``entry_data[82]`` of a lane queue, 693.8 ps at SS), 21 ps later than the
+flow's (672.4 ps), so it reads the ``fp_*`` input paths about 15 ps worse
+and the ``enq_*`` outputs better. The run was stopped after the slack
+failure, and the swaps were taken further, to paths under 30 ps at the top
+(level setting ``eco_swap_margin``): 570 cells, no cell moved. The flow then
+reads +10.9 ps on ``enq_desc[109]`` and +17.3 ps on the worst ``fp_*`` input
+(``input_bucket[46]``); ``fp_valid[2]`` reads +46.0 ps.
+
+Flat timing of the layout with swaps under 15 ps (``make flat-timing``): setup +9.4 ps at SS,
 hold +12.8 ps at SS and -3.2 ps at FF on ``tag_rsp_bucket[43]``. That output
 comes straight from a tagger pin through one output buffer. The top's own
 timing reads +32 ps there through the tagger's view, whose clock pessimism
@@ -93,7 +110,11 @@ is listed in ``signoff/pending`` as ``flat_hold_wns_ps``. The flat timing
 check reports these slacks and does not judge them; it judges skew and
 annotation only.
 
-The revision's top on this base: +1.5 ps of setup and 7.7 ps of hold at FF
-after its hold repair with the 10 ps uncertainty, 0.18% of cells changed,
-none moved. Its hold repair padded ends that met hold; the top's setting
-``eco_hold_padding 0`` turns that off for the top's revision.
+The revision's top on this base: its hold repair with the 10 ps uncertainty
+took setup from +11.2 to +1.5 ps (hold at FF 7.7 ps). Keeping that repair
+from padding ends that met hold gave +1.6 ps. With the top's setting
+``eco_revision_swaps 1`` the late paths then take faster flavours under the
+same guards as in the base fix (158 cells): +2.7 ps, hold at FF 7.7 ps, 0.32%
+of cells changed, none moved. With swaps under 30 ps (530 cells after its
+hold repair): +2.8 ps, hold at FF 7.8 ps. The late end is ``enq_desc[233]``, whose delay
+cell must keep its flavour for hold with the revision's uncertainty.
