@@ -48,12 +48,17 @@ signoff_pattern     rob_top     sign-off     +12.0      0         +14.6     -   
 partition_wiring    rob_top     6_final      -0.5       -0.0005   +8.9      0          0          9,920.4
 partition_wiring    rob_top     fix          +11.2      0         +8.8      -          0          9,916.2
 partition_wiring    rob_top     eco          +2.7       0         +7.7      -          0          9,916.7
+signoff_closure     rob_bank    sign-off     +4.9       0         +17.0     -          0          7,719.3
+signoff_closure     rob_tagger  sign-off     +19.7      0         +17.2     -          0          3,048.2
+signoff_closure     bank ECO    sign-off     +5.7       0         +12.0     -          0          7,720.3
+signoff_closure     tagger ECO  sign-off     +19.2      0         +12.2     -          0          3,061.7
+signoff_closure     rob_top     sign-off     +0.0       0         +11.6     -          0          9,916.2
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
 reorder.rst, layout_close.rst, signoff_first.rst, layout_final.rst,
 signoff_final.rst, fix_top.rst, eco_revision.rst, signoff_revisions.rst,
-ir_top.rst, supply_pattern.rst, signoff_pattern.rst, partition_wiring.rst.
+ir_top.rst, supply_pattern.rst, signoff_pattern.rst, partition_wiring.rst, signoff_closure.rst.
 The layout_ci row is the CI build of commit bb4531e, from which the repair
 stages start. Revision rows give hold with 10 ps of uncertainty.
 
