@@ -6,6 +6,17 @@ synth = "build/bank/synth/netlist.v"
 def = "build/bank/eco/final.def"
 gds = "build/bank/eco/final.gds"
 
+# NEXT STEPPING
+# The next stepping's rules (hold uncertainty 10 ps, transition 90 ps on
+# data nets) stand in eco/next_stepping.sdc, read last in each mode below.
+# The command takes neither as a limit of this configuration: the locked
+# limits file sets timing.max_slew_ns, which may not be set again, and its
+# [[timing.clock]] entries come first and bind, so that an entry here with a
+# hold uncertainty of 10 ps bound nothing (a configuration without the next
+# stepping's SDC then passed the sdc check; runs/revision_limits.rst).
+# make check-revision-config checks that each mode reads that SDC and that
+# it states both rules.
+
 # PORT BUDGETS
 # Taken from the top's port budgets and its wires to this partition.
 [[timing.port]]
