@@ -136,6 +136,25 @@ check-eco-refuses:
 	  grep -q "^$$says" build/checks/cases/eco.log || { cat build/checks/cases/eco.log; exit 1; }; done
 	@echo "check-eco refuses tests/cases/eco_bad.def:"; grep '^FAIL' build/checks/cases/eco.log
 
+# REVISION CONFIGURATIONS
+# Every mode of each revision configuration reads the next stepping's SDC last, and that SDC states the
+# revision's hold uncertainty and transition limit, which the sign-off command takes from no revision entry.
+# The refusal case drops the SDC from one mode, puts it first in another, and weakens both rules.
+.PHONY: check-revision-config check-revision-config-refuses
+check-revision-config:
+	python3 scripts/check_revision_config.py --sdc eco/next_stepping.sdc $(foreach level,$(LEVELS),signoff/rob_$(level)_eco.toml)
+
+check-revision-config-refuses:
+	@mkdir -p build/checks/cases
+	@if python3 scripts/check_revision_config.py --sdc tests/cases/next_stepping_bad.sdc tests/cases/revision_config_bad.toml \
+	  > build/checks/cases/revision_config.log 2>&1; then echo "check-revision-config passed its refusal case"; exit 1; fi
+	@for says in 'FAIL tests/cases/revision_config_bad.toml: mode func does not read' \
+	  'FAIL tests/cases/revision_config_bad.toml: mode shift does not read' \
+	  'FAIL tests/cases/next_stepping_bad.sdc: hold uncertainty 5 ps' 'FAIL tests/cases/next_stepping_bad.sdc: max transition 120 ps' \
+	  'FAIL tests/cases/next_stepping_bad.sdc:5: line not understood'; do \
+	  grep -q "^$$says" build/checks/cases/revision_config.log || { cat build/checks/cases/revision_config.log; exit 1; }; done
+	@echo "check-revision-config refuses its case:"; grep '^FAIL' build/checks/cases/revision_config.log
+
 # SUPPLY FEED POINTS
 # Sign-off feeds the top where the chip's M8 straps cross its M7 straps. The points are written from the
 # routed top and committed; the check finds each on a strap of its own net and the file as the layout
@@ -182,7 +201,7 @@ equiv-final:
 # side by side before the top's.
 CI_STEPS = lock-check signoff-function synth layout-partitions layout-top fix-top check-layout check-floorplan check-partition-wiring checks \
   checks-refuses check-floorplan-refuses check-partition-wiring-refuses check-layout-refuses check-power-sources check-power-sources-refuses \
-  check-eco-refuses flat-timing flat-timing-refuses early equiv-final
+  check-eco-refuses check-revision-config check-revision-config-refuses flat-timing flat-timing-refuses early equiv-final
 
 .PHONY: ci ci-steps layout-partitions check-floorplan
 ci-steps:

@@ -392,9 +392,17 @@ finding repeats a P finding, its row names it.
        on data nets) stood only in ``eco/next_stepping.sdc``, so a revision
        configuration that lost that file would still pass.
      - The targets go into ``signoff/rob_LEVEL_eco.toml`` where the command
-       takes them.
-     - open
-     - ``signoff validate`` and the sdc check of each revision
+       takes them. It takes neither: the locked limits file's
+       ``max_slew_ns`` may not be set again, and its clock entries bind
+       before a revision entry of 10 ps hold uncertainty, which a
+       configuration without the next stepping's SDC then passed. Each
+       revision configuration says so, and an own check stands in: every
+       mode reads the next stepping's SDC last, and that SDC states both
+       rules.
+     - fixed by an own check; the command's sdc check does not hold the
+       revision to its rules
+     - ``runs/revision_limits.rst``; ``make check-revision-config`` and its
+       refusal case
    * - D3
      - minor
      - The release rate on reordered traffic (3,574 a 1,000 cycles) has no
