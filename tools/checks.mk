@@ -71,9 +71,10 @@ check-scan-refuses:
 	done
 
 # CELL MIX
-# The latest stage's DEF is judged. Hold repair runs with the clock tree, so
-# the hold-buffer limit binds from stage CHECK_HOLD_STAGE on and is only
-# reported before it.
+# Each level's final layout is judged (the top's after its repair stage, whose
+# flavour swaps count), else the latest stage's DEF; check-cells-eco judges the
+# revision. Hold repair runs with the clock tree, so the hold-buffer limit
+# binds from stage CHECK_HOLD_STAGE on and is only reported before it.
 CHECK_HOLD_STAGE ?= 3
 check_kit_lef = $(FLOW_HOME)/platforms/asap7/lef
 check_kit_liberty = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -81,7 +82,7 @@ check_cells_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(c
   $(check_kit_liberty)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(check_kit_liberty)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 check_cells_lefs = $(foreach vt,R L SL,$(check_kit_lef)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(check_kit_lef)/fakeregfile_128x64.lef
 check_cells_lefs_top = $(check_partition_lefs)
-check_stage_def = $(lastword $(sort $(wildcard $(CURDIR)/build/$(1)/pnr/[0-9]_*.def)))
+check_stage_def = $(or $(wildcard $(CURDIR)/$(final_dir_$(1))/6_final.def),$(lastword $(sort $(wildcard $(CURDIR)/build/$(1)/pnr/[0-9]_*.def))))
 check_stage = $(firstword $(subst _, ,$(notdir $(1))))
 
 # Checks DEF $(1) of level $(2).
@@ -98,8 +99,18 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_cells_level,$(level))))
 
-.PHONY: check-cells check-cells-refuses
+define check_cells_eco_level
+.PHONY: check-cells-eco-$(1)
+check-cells-eco-$(1): $(CURDIR)/$(call eco_dir,$(1))/6_final.def
+	@echo "$$<"
+	@$$(call check_cells_run,$$<,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_cells_eco_level,$(level))))
+
+.PHONY: check-cells check-cells-eco check-cells-refuses
 check-cells: $(addprefix check-cells-,$(LEVELS))
+check-cells-eco: $(addprefix check-cells-eco-,$(LEVELS))
 
 # A bank whose cells are 40% SLVT and whose hold buffers take 12% of the area.
 check-cells-refuses:
