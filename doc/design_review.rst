@@ -363,10 +363,10 @@ finding repeats a P finding, its row names it.
        revisions were made from layouts that the grid change replaces.
      - Every level of both revisions is signed off again from one commit
        built from a clean checkout.
-     - open: the four partition runs are from a clean checkout of 5d1a9d6
-       and the base top's from 2507df6, whose partition layouts are the same
-       byte for byte; the revision's top has no run on this layout
-     - ``runs/signoff_closure.rst``
+     - fixed: every level of both revisions passes its whole sign-off run
+       from one build of commit b8fb1f4 with an empty build folder; flat
+       hold at FF stays a listed miss
+     - ``runs/signoff_one_commit.rst``
    * - C4
      - minor
      - The plan gave the partitions' M6 supply set as repeating every
@@ -384,8 +384,9 @@ finding repeats a P finding, its row names it.
        +12.7 ps) where sign-off read +2.2 ps.
      - The margins come from the sign-off runs and flat timing of each
        revision, for every target.
-     - open
-     - *Variscite-ROB integration notes*
+     - fixed
+     - *Variscite-ROB integration notes*, section Remaining margins;
+       ``doc/margins.rst``, written by ``scripts/signoff_margins.py``
    * - D2
      - minor
      - The revision's own targets (hold uncertainty 10 ps, 90 ps transition

@@ -78,24 +78,107 @@ limits, a ``[frozen]`` table against the base database and a goal on the
 share of cells changed. ``make check-eco`` holds each level to the limits on
 changed and moved cells.
 
+What the stage changes, at every level: slew first, then setup by sizing
+alone with each cell kept on its footprint, then hold by delay cells under
+the next stepping's 10 ps of hold uncertainty; at the top, the cells of
+paths still under 30 ps then take the next faster threshold voltage one at a
+time, a swap kept only where its path gains and hold keeps its margin. No
+cell is removed or moved, and clock trees, macros, pins and the grid stay.
+The changed cells are locked around legalization, only their nets are
+routed again, and the stage writes a new GDS. Each revision's sign-off run
+proves the revised netlist equal to the frozen RTL (its equiv check, with
+``scan_en`` at 0 and the scan outputs left out, since the chains are
+stitched in layout), and its frozen check compares the revision with the
+base database.
+
+Clock, reset and port budgets
+-----------------------------
+
+The top's clock pins are ``clk`` (851 ps) and ``ring_clk`` (10 ns); each
+drives its own tree, and the partitions' trees hang below the top's. The
+insertion delays (flow timing of the routed base layouts, each level alone;
+minimum, mean and maximum over its registers) are:
+
+=============== ======================= =======================
+Pin             SS (ps)                 FF (ps)
+=============== ======================= =======================
+top ``clk``      615.1 / 628.9 / 654.4   343.7 / 353.0 / 370.0
+top ``ring_clk`` 371.1 / 375.0 / 388.2   217.8 / 223.9 / 226.1
+bank ``clk``     303.7 / 317.9 / 333.0   164.0 / 178.8 / 198.4
+tagger ``clk``   189.7 / 195.7 / 213.1   107.1 / 112.0 / 127.9
+=============== ======================= =======================
+
+Across the hierarchy (flat timing, every register of every level) ``clk``
+arrives between 574.3 and 654.4 ps at SS and between 333.4 and 386.1 ps at
+FF. The revision changes none of these by more than 0.1 ps. The resets
+``rst_n`` and ``ring_rst_n`` are asynchronous at the top's pins; each is
+synchronized to its clock inside the top and reaches every partition from a
+register of its own, timed there as a synchronous input with the budget
+below.
+
+Every port budget counts from the mean clock arrival at the level's own
+registers (the sign-off command's rule), with a minimum of 0. The
+partitions' budgets, taken from the top's budgets and its wires, are:
+
+====================== ==================== ====================
+Port                   Input max (ns)       Output max (ns)
+====================== ==================== ====================
+bank ``fp_*``          0.550                0.550
+bank ``enq_*``         0.550                0.550
+bank ``rst_n``         0.550                -
+tagger ``tag_req_*``   0.440                -
+tagger ``tag_rsp_*``   -                    0.566
+tagger ``rst_n``       0.550                -
+``ring_*``, both       5.1                  5.1
+``scan_*``, both       0.525 (func), 5.1    0.525 (func), 5.1
+====================== ==================== ====================
+
+The top's own budgets are those of ``constraints/rob_top.func.sdc``:
+``fp_*`` inputs 465 ps and outputs 426 ps, ``enq_ready`` 340 ps and the
+``enq_*`` outputs 551 ps, ``tag_req_*`` 340 ps and ``tag_rsp_*`` 466 ps,
+ring ports 5 ns.
+
 Remaining margins
 -----------------
 
-Figures from the flow's timing of the routed layouts and from flat timing
-across the hierarchy (records ``runs/fix_top.rst`` and
-``runs/eco_revision.rst``).
+The sign-off margins of every level of both revisions, setup and hold in
+each mode at SS and FF, transitions, port-register skew, IR drop on each
+rail against its share, utilization and power, are in ``doc/margins.rst``,
+written by ``scripts/signoff_margins.py`` from the whole sign-off runs of
+commit b8fb1f4 (``runs/signoff_one_commit.rst``). The thinnest are the
+top's: setup +0.006 ps at SS on ``fp_desc[131]`` in the base revision and
++1.6 ps on ``fp_desc[6]`` in the revision, and hold at FF +4.6 ps on
+``fp_desc[88]`` in the revision, all on ``fp_*`` inputs. On those paths
+sign-off's clock arrives at the port reference register about 20 ps later
+than the flow reads it, and at the capturing registers about 9 ps later
+(``runs/signoff_one_commit.rst``); a chip that moves the ``fp_*`` budgets
+by more than a picosecond should expect to repair them.
 
-==================================== ============ ============ ============
-Figure                               rob_bank     rob_tagger   rob_top
-==================================== ============ ============ ============
-Base: setup at SS (ps)               +12.7        +20.6        +13.8
-Base: hold at FF (ps)                +17.5        +17.5        +15.3
-ECO: setup at SS (ps)                +11.6        +20.7        +15.0
-ECO: hold at FF, 10 ps (ps)          +12.5        +12.5        +11.2
-ECO: cells added or resized          22, 0.03%    26, 0.12%    13, 0.02%
-ECO: furthest move (rows)            0            0            1.2
-==================================== ============ ============ ============
+The figures that the sign-off command does not judge come from the project's
+own checks on the same build:
 
-Flat timing across the hierarchy gives setup +7.1 ps at SS and hold
-+15.3 ps at FF in the base revision, and +12.8 ps and +11.2 ps in the ECO
-revision. The sign-off command's own slack figures are in the run records.
+==================================== ================== ==================
+Figure (limit)                       Base               Revision
+==================================== ================== ==================
+Flat setup at SS (0)                 +13.9 ps           +5.0 ps
+Flat hold at SS (0)                  +17.9 ps           +10.0 ps
+Flat hold at FF (0)                  -3.7 ps (miss)     -8.2 ps (miss)
+Skew across the hierarchy, SS (120)  80.0 ps            80.1 ps
+Skew across the hierarchy, FF        52.7 ps            52.7 ps
+Skew inside the bank, SS (60)        55.6 ps            55.6 ps
+Skew inside the tagger, SS (60)      41.8 ps            41.9 ps
+SLVT share, bank/tagger/top (35%)    14.6/3.6/13.5%     14.7/3.7/13.5%
+Hold-buffer area (7%)                1.02/6.40/3.58%    1.03/6.91/3.60%
+Cells added or resized (3%)          -                  0.09/1.23/0.78%
+Furthest move (two rows)             -                  0 rows
+==================================== ================== ==================
+
+Flat timing (``make flat-timing``, ``REVISION=eco`` for the revision) reads
+every level's netlist and extraction together. Its hold misses at FF are on
+``tag_rsp_bucket`` outputs, which leave the tagger through one output buffer
+each: the top's own timing reads them through the tagger's view, whose clock
+pessimism removal credits about 33 ps that flat timing does not, and flat
+timing takes its port reference from the mean over every register of the
+hierarchy, not the top's own. A chip that times the top flat should give
+these outputs about 10 ps more hold, or take them at the tagger's view. The
+listed miss is ``flat_hold_wns_ps`` in ``signoff/pending``.

@@ -53,12 +53,19 @@ signoff_closure     rob_tagger  sign-off     +19.7      0         +17.2     -   
 signoff_closure     bank ECO    sign-off     +5.7       0         +12.0     -          0          7,720.3
 signoff_closure     tagger ECO  sign-off     +19.2      0         +12.2     -          0          3,061.7
 signoff_closure     rob_top     sign-off     +0.0       0         +11.6     -          0          9,916.2
+signoff_one_commit  rob_bank    sign-off     +4.9       0         +17.0     -          0          7,719.3
+signoff_one_commit  rob_tagger  sign-off     +19.7      0         +17.2     -          0          3,048.2
+signoff_one_commit  bank ECO    sign-off     +5.7       0         +12.0     -          0          7,720.3
+signoff_one_commit  tagger ECO  sign-off     +19.2      0         +12.2     -          0          3,061.7
+signoff_one_commit  rob_top     sign-off     +0.006     0         +11.6     -          0          9,916.2
+signoff_one_commit  top ECO     sign-off     +1.6       0         +4.6      -          0          9,917.2
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
 reorder.rst, layout_close.rst, signoff_first.rst, layout_final.rst,
 signoff_final.rst, fix_top.rst, eco_revision.rst, signoff_revisions.rst,
-ir_top.rst, supply_pattern.rst, signoff_pattern.rst, partition_wiring.rst, signoff_closure.rst.
+ir_top.rst, supply_pattern.rst, signoff_pattern.rst, partition_wiring.rst, signoff_closure.rst,
+revision_limits.rst, signoff_one_commit.rst.
 The layout_ci row is the CI build of commit bb4531e, from which the repair
 stages start. Revision rows give hold with 10 ps of uncertainty.
 

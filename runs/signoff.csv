@@ -73,34 +73,34 @@ rob_top,bench_cut_through_cycles,10
 rob_top,bench_descriptors_per_kcycle,4000
 rob_top,bench_reorder_descriptors_per_kcycle,3574
 rob_top,bench_tag_latency_cycles,2
-rob_top,cell_area_um2,9666.89
+rob_top,cell_area_um2,9916.22
 rob_top,core_area_um2,203903
 rob_top,die_area_um2,207510
 rob_top,excepted_endpoints,192
 rob_top,exceptions,14
-rob_top,hold_slack_ns,0.014586
+rob_top,hold_slack_ns,0.011595
 rob_top,max_delays_ns,0.851
 rob_top,period_ns,0.851
-rob_top,power_mw,552.247
-rob_top,setup_slack_ns,0.011964
+rob_top,power_mw,552.338
+rob_top,setup_slack_ns,6e-06
 rob_top,synth_cells,31984
 rob_top,timed_endpoints,64878
-rob_top,wire_length_um,867561
+rob_top,wire_length_um,883139
 rob_top_eco,bench_cut_through_cycles,10
 rob_top_eco,bench_descriptors_per_kcycle,4000
 rob_top_eco,bench_reorder_descriptors_per_kcycle,3574
 rob_top_eco,bench_tag_latency_cycles,2
-rob_top_eco,cell_area_um2,9537.92
+rob_top_eco,cell_area_um2,9917.18
 rob_top_eco,core_area_um2,203903
 rob_top_eco,die_area_um2,207510
-rob_top_eco,eco_changed_pct,0.0243587
+rob_top_eco,eco_changed_pct,1.03203
 rob_top_eco,excepted_endpoints,192
 rob_top_eco,exceptions,14
-rob_top_eco,hold_slack_ns,0.010706
+rob_top_eco,hold_slack_ns,0.004612
 rob_top_eco,max_delays_ns,0.851
 rob_top_eco,period_ns,0.851
-rob_top_eco,power_mw,551.213
-rob_top_eco,setup_slack_ns,0.029753
+rob_top_eco,power_mw,552.351
+rob_top_eco,setup_slack_ns,0.001582
 rob_top_eco,synth_cells,31984
 rob_top_eco,timed_endpoints,64878
-rob_top_eco,wire_length_um,863256
+rob_top_eco,wire_length_um,883158
