@@ -121,7 +121,11 @@ Left open
 - Flat hold at FF: -3.7 ps in the base revision and -8.2 ps in the
   revision, on ``tag_rsp_bucket`` outputs (``signoff/pending``,
   ``flat_hold_wns_ps``). Not repaired.
-- The release runs (``signoff run --release``) were not run at any level.
+- Release runs (``signoff run --release``, ``--out
+  build/signoff_release/NAME``) on the same build: rob_bank and rob_tagger
+  print SIGNOFF PASS (29 passed, record 19 of 19 items within 2% of
+  ``runs/signoff.csv``; 34 and 20 min, side by side at ``-j 4``). The
+  revisions' partitions and both tops were not run.
 
 The margins script fails on a bad input: pointed at a folder without
 reports it stops with ``FAIL /tmp/none/rob_bank/report.json: [Errno 2] No
