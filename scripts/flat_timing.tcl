@@ -127,10 +127,20 @@ set_propagated_clock [all_clocks]
 
 # SLACK
 
-figure setup_wns_ps [worst_slack_ps $corner max]
-figure setup_tns_ps [total_negative_slack_ps $corner max]
-figure hold_wns_ps [worst_slack_ps $corner min]
-figure hold_tns_ps [total_negative_slack_ps $corner min]
+# Setup and hold across the hierarchy must not be negative at any corner.
+
+set slack_failures {}
+foreach {side name} {max setup min hold} {
+  set worst [worst_slack_ps $corner $side]
+  figure ${name}_wns_ps $worst
+  figure ${name}_tns_ps [total_negative_slack_ps $corner $side]
+  if {![string is double -strict $worst]} {
+    refuse "$name slack at $corner reads '$worst', not a number"
+  }
+  if {$worst < 0} {
+    lappend slack_failures "$name slack across the hierarchy $worst ps at $corner"
+  }
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
@@ -170,7 +180,7 @@ proc spread {times} {
 }
 
 set judged [expr {$corner in $::env(SKEW_CORNERS)}]
-set failures {}
+set failures $slack_failures
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   if {![dict exists $arrivals $clock]} {
     refuse "clock $clock reaches no register"
@@ -224,6 +234,6 @@ foreach failure $failures {
   puts "FAIL $failure"
 }
 if {[llength $failures]} {
-  refuse "[llength $failures] skew limits missed"
+  refuse "[llength $failures] limits missed"
 }
 puts "FLAT TIMING PASS"
