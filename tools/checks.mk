@@ -149,8 +149,9 @@ check-x-refuses:
 
 # FLAT TIMING
 # One session for each mode and corner reads every level's routed netlist and
-# extraction, with each partition's SPEF under each of its instances. The skew
-# limits bind at the slow corner, and the fast one is only reported.
+# extraction, with each partition's SPEF under each of its instances. Setup
+# and hold slack must not be negative at either corner; the skew limits bind
+# at the slow corner, and the fast one is only reported.
 # REVISION=eco times the next stepping's revision under its constraints.
 REVISION ?= base
 ifeq ($(REVISION),eco)
@@ -209,8 +210,9 @@ endef
 
 # A copy of the top with u_bank2's clock pin behind two delay cells, once
 # with parasitics for the new nets and once with the top's own SPEF, which
-# lacks them. Then a partition limit below the banks' skew, and a bank SPEF
-# that is not there.
+# lacks them. Then a partition limit below the banks' skew, the top's
+# constraints with 100 ps of hold uncertainty, and a bank SPEF that is not
+# there.
 flat_late = $(FLAT_BUILD)/cases/late_clock
 flat_late_netlists = $(filter-out %/rob_top.v,$(flat_netlists)) $(flat_late).v
 
@@ -223,6 +225,7 @@ flat-timing-refuses: $(flat_inputs) $(flat_late).v
 	$(call flat_timing_refuse,late_clock,NETLISTS="$(flat_late_netlists)" TOP_SPEF=$(flat_late).spef,FAIL clk skew across the hierarchy)
 	$(call flat_timing_refuse,bare_chain,NETLISTS="$(flat_late_netlists)",loaded nets have no parasitics)
 	$(call flat_timing_refuse,tight_limit,PARTITION_SKEW_LIMIT_PS=40,FAIL clk skew inside u_bank0)
+	$(call flat_timing_refuse,hold_uncertainty,SDC=$(CURDIR)/tests/cases/flat_hold_tight.sdc,FAIL hold slack across the hierarchy)
 	$(call flat_timing_refuse,missing_spef,PARTITION_SPEFS="rob_bank=$(FLAT_BUILD)/cases/none.spef rob_tagger=$(call flat_spef,tagger)",is missing or empty)
 
 # ALL OWN CHECKS

@@ -12,3 +12,9 @@ proc frozen_repair_options {} {
 proc few_cells_repair_options {} {
   return {-few_cells}
 }
+
+# The router's option that repairs hold only at ends that miss the margin,
+# and keeps nothing in hand at ends that meet it.
+proc missed_hold_only_options {} {
+  return {-hold_missed_only}
+}
