@@ -22,6 +22,16 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
+# The constraints count the port budgets from a register picked by its clock
+# arrival when they are read. Read before extraction, as above, that pick
+# sat 20 ps early at SS on the top, and sign-off, which reads them on
+# extracted wires, read the fp_* inputs about 15 ps worse than this stage
+# did. Once the parasitics are in, the constraints are read again.
+proc reference_ports_on_extraction {} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # START
 # Every cell's master and place before the change, to count the cells that
 # the ECO adds, resizes and moves.
@@ -39,6 +49,7 @@ remove_fillers
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco_start.spef
 read_spef $out/eco_start.spef
+reference_ports_on_extraction
 set before [timing_figures]
 set slew_before [sta::max_slew_violation_count]
 
@@ -51,6 +62,12 @@ set slew_before [sta::max_slew_violation_count]
 set eco_slew_margin 10                  ;# percent of each slew limit
 set eco_setup_margin [dict get {bank 12 tagger 12 top 15} $level]
 set eco_hold_margin 8
+# The base fix repairs hold only at ends under this floor. Once the ports'
+# reference is taken on extracted wires, this stage reads hold on the top's
+# inputs within 1 ps of sign-off, and on its enq_* outputs about 50 ps worse
+# (+5.3 ps against +57 ps on enq_desc[201]); padding those outputs to the
+# revision's margin cost them their setup in flat timing.
+set eco_fix_hold_floor 3
 set frozen_moves [frozen_repair_options]
 
 # A cell of another footprint is wider, and the resizer slides it aside, up
@@ -59,6 +76,10 @@ set frozen_moves [frozen_repair_options]
 set revision [expr {[info exists ::env(ECO_REVISION)] && $::env(ECO_REVISION)}]
 if {$revision} {
   lappend frozen_moves -match_cell_footprint
+}
+# A level may give its revision a hold margin of its own (eco_revision_hold_margin).
+if {$revision && [info exists ::eco_revision_hold_margin]} {
+  set eco_hold_margin $::eco_revision_hold_margin
 }
 
 global_route -start_incremental
@@ -189,10 +210,11 @@ if {!$revision} {
 repair_limits $eco_slew_margin
 # The revision repairs setup by sizing alone, then hold. The base fix gains
 # its setup from the delay cells taken off above, and repairs hold only where
-# a path is under the hold margin: the hold repair also pads endpoints that
-# meet hold narrowly, by smaller and slower drivers. On the top with closed
-# supply tracks it so left rebuffer9288 on fp_bucket[11] a size smaller and
-# in RVT, and that path went from +26.8 to -8.8 ps.
+# a path is under the floor above, and there only the ends that miss it: the
+# hold repair otherwise pads endpoints that meet hold narrowly, by smaller and
+# slower drivers. On the top with closed supply tracks it so left
+# rebuffer9288 on fp_bucket[11] a size smaller and in RVT, and that path went
+# from +26.8 to -8.8 ps.
 # The base fix's sizing, at the 15 ps margin or at 5, was taken back whole on
 # the top with closed supply tracks. It aims at 5 ps, above the 2 ps that
 # sign-off read worse than the flow at the top, one timed step at a time.
@@ -205,13 +227,43 @@ unset_dont_use $::delay_cells
 unset_case_analysis [get_ports scan_en]
 set worst_hold [sta::worst_slack -min]
 puts "eco: worst hold slack [format %.1f $worst_hold] ps before the hold repair"
-if {$revision || $worst_hold < $eco_hold_margin} {
+if {$revision} {
   repair_timing -hold -hold_margin $eco_hold_margin {*}$frozen_moves
+} elseif {$worst_hold < $eco_fix_hold_floor} {
+  repair_timing -hold -hold_margin $eco_fix_hold_floor {*}[missed_hold_only_options] {*}$frozen_moves
 }
 # A level may let its revision's late paths take faster flavours after the
 # hold repair too (eco_revision_swaps 1), under the same guards.
 if {$revision && [info exists ::eco_revision_swaps] && $::eco_revision_swaps} {
   puts "eco: [swap_flavours $eco_swap_margin [expr {$eco_hold_margin + $eco_trim_reserve}]] cells on late paths swapped to a faster threshold voltage after the hold repair"
+}
+# Outside the revision, each output port that the level lists under
+# port_delay_outputs gets one port_delay_cell ahead of its output buffer, at
+# the buffer's place. The level's settings say why its own timing cannot see
+# the need; the revision keeps the cells.
+if {!$revision && [info exists ::port_delay_outputs]} {
+  set delay_master [lindex [get_lib_cells */$::port_delay_cell] 0]
+  set padded 0
+  foreach port [get_ports $::port_delay_outputs] {
+    if {[get_property $port direction] ne "output"} {
+      error "eco: port [get_full_name $port] under port_delay_outputs is no output"
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      error "eco: output [get_full_name $port] has [llength $drivers] driving pins"
+    }
+    set buffer [get_property [lindex $drivers 0] instance]
+    set inputs [get_pins -quiet -of_objects $buffer -filter "direction == input"]
+    if {![get_property [get_property $buffer liberty_cell] is_buffer] || [llength $inputs] != 1} {
+      error "eco: output [get_full_name $port] is driven by [get_full_name $buffer], no buffer"
+    }
+    set inst [$block findInst [get_full_name $buffer]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $delay_master -load_pins $inputs -location [list [microns $x] [microns $y]] \
+      -buffer_name port_delay -net_name port_delay
+    incr padded
+  }
+  puts "eco: $padded output ports given a $::port_delay_cell ahead of their buffers"
 }
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::delay_cells
@@ -308,6 +360,7 @@ write_def $out/5_route.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_route.spef
 read_spef $out/5_route.spef
+reference_ports_on_extraction
 set figures {}
 dict for {name value} $before {
   dict set figures start_$name $value

@@ -44,4 +44,14 @@ set hold_margin 15                      ;# 5 ps more uncertainty later, 10 ps fo
 set setup_margin 12                     ;# flat timing reads output ports 9 ps worse, sign-off 2 ps
 set eco_revision_swaps 1                 ;# the revision's hold repair took setup from +11.2 to +1.5 ps
 set eco_swap_margin 30                   ;# sign-off read the fp_* inputs 15 ps worse than the flow (its reference register 21 ps later)
+set eco_revision_hold_margin 4          ;# sign-off reads the fp_* inputs' hold within 1 ps of the repair stage; 8 ps cost them their setup
 set slew_margin 25                      ;# percent of 120 ps, for a later 90 ps limit on data nets
+# The tagger launches the tag_rsp_* outputs straight to the ports from
+# registers clocked about 80 ps before the banks' at FF. Flat timing, whose
+# ports' reference is a register near the mean over the whole hierarchy,
+# read hold at -3.7 ps on tag_rsp_bucket[43] (-8.2 ps with the revision's
+# 10 ps uncertainty), where the top's own sign-off, through the tagger's
+# view, read +56 ps. Their setup keeps over 170 ps at SS. The base repair
+# puts a delay cell of about 18 ps at FF ahead of each one's output buffer.
+set port_delay_outputs {tag_rsp_bucket* tag_rsp_tag* tag_rsp_valid*}
+set port_delay_cell HB1xp67_ASAP7_75t_R
