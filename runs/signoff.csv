@@ -20,10 +20,10 @@ rob_bank_eco,bench_cut_through_cycles,10
 rob_bank_eco,bench_descriptors_per_kcycle,4000
 rob_bank_eco,bench_reorder_descriptors_per_kcycle,3574
 rob_bank_eco,bench_tag_latency_cycles,2
-rob_bank_eco,cell_area_um2,7720.27
+rob_bank_eco,cell_area_um2,7720.52
 rob_bank_eco,core_area_um2,18517.8
 rob_bank_eco,die_area_um2,19559.1
-rob_bank_eco,eco_changed_pct,0.0935422
+rob_bank_eco,eco_changed_pct,0.143654
 rob_bank_eco,excepted_endpoints,248
 rob_bank_eco,exceptions,10
 rob_bank_eco,hold_slack_ns,0.012016
@@ -55,10 +55,10 @@ rob_tagger_eco,bench_cut_through_cycles,10
 rob_tagger_eco,bench_descriptors_per_kcycle,4000
 rob_tagger_eco,bench_reorder_descriptors_per_kcycle,3574
 rob_tagger_eco,bench_tag_latency_cycles,2
-rob_tagger_eco,cell_area_um2,3061.73
+rob_tagger_eco,cell_area_um2,3058.84
 rob_tagger_eco,core_area_um2,8241.32
 rob_tagger_eco,die_area_um2,8946.75
-rob_tagger_eco,eco_changed_pct,1.32028
+rob_tagger_eco,eco_changed_pct,1.10922
 rob_tagger_eco,excepted_endpoints,184
 rob_tagger_eco,exceptions,10
 rob_tagger_eco,hold_slack_ns,0.012205
@@ -90,10 +90,10 @@ rob_top_eco,bench_cut_through_cycles,10
 rob_top_eco,bench_descriptors_per_kcycle,4000
 rob_top_eco,bench_reorder_descriptors_per_kcycle,3574
 rob_top_eco,bench_tag_latency_cycles,2
-rob_top_eco,cell_area_um2,9917.18
+rob_top_eco,cell_area_um2,9918.1
 rob_top_eco,core_area_um2,203903
 rob_top_eco,die_area_um2,207510
-rob_top_eco,eco_changed_pct,1.03203
+rob_top_eco,eco_changed_pct,1.20761
 rob_top_eco,excepted_endpoints,192
 rob_top_eco,exceptions,14
 rob_top_eco,hold_slack_ns,0.004612
