@@ -119,10 +119,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", default="build/signoff")
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--not-run", action="append", default=[], choices=LEVELS,
+                        help="a level whose run is left out on purpose; its column reads 'not run'")
     args = parser.parse_args()
     try:
-        reports = [load(args.reports, name) for name in LEVELS]
-        cells = [[row[1](report) for report in reports] for row in ROWS]
+        reports = [None if name in args.not_run else load(args.reports, name) for name in LEVELS]
+        cells = [["not run" if report is None else row[1](report) for report in reports] for row in ROWS]
     except (Missing, KeyError) as error:
         print(f"FAIL {error}", file=sys.stderr)
         return 1
@@ -137,6 +139,8 @@ def main():
     print("Each figure is the worst of its items in the whole sign-off run of each level")
     print("(``signoff run signoff/NAME.toml``), register and port paths together. A limit")
     print("stands in brackets where the report gives one.")
+    if args.not_run:
+        print("The runs of " + ", ".join(args.not_run) + " were not made for this table.")
     print()
     print(rule)
     print(" ".join(text.ljust(width) for text, width in zip(["Figure"] + HEADS, widths)).rstrip())
