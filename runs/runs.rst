@@ -59,15 +59,21 @@ signoff_one_commit  bank ECO    sign-off     +5.7       0         +12.0     -   
 signoff_one_commit  tagger ECO  sign-off     +19.2      0         +12.2     -          0          3,061.7
 signoff_one_commit  rob_top     sign-off     +0.006     0         +11.6     -          0          9,916.2
 signoff_one_commit  top ECO     sign-off     +1.6       0         +4.6      -          0          9,917.2
+flat_port_timing    rob_top     fix          +6.1       0         +5.6      -          0          9,912.9
+flat_port_timing    rob_bank    eco          +9.5       0         +12.3     -          0          7,720.5
+flat_port_timing    rob_tagger  eco          +13.8      0         +12.3     -          0          3,058.8
+flat_port_timing    rob_top     eco          +6.0       0         +4.6      -          0          9,918.1
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
 reorder.rst, layout_close.rst, signoff_first.rst, layout_final.rst,
 signoff_final.rst, fix_top.rst, eco_revision.rst, signoff_revisions.rst,
 ir_top.rst, supply_pattern.rst, signoff_pattern.rst, partition_wiring.rst, signoff_closure.rst,
-revision_limits.rst, signoff_one_commit.rst.
+revision_limits.rst, signoff_one_commit.rst, flat_port_timing.rst, signoff_release.rst.
 The layout_ci row is the CI build of commit bb4531e, from which the repair
-stages start. Revision rows give hold with 10 ps of uncertainty.
+stages start. Revision rows give hold with 10 ps of uncertainty. The
+flat_port_timing rows are the repair stage's own timing with the ports'
+reference taken on extracted wires.
 
 (a) Tracks over the derated capacity, every such gcell edge within its full
 capacity.
