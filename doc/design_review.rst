@@ -363,10 +363,13 @@ finding repeats a P finding, its row names it.
        revisions were made from layouts that the grid change replaces.
      - Every level of both revisions is signed off again from one commit
        built from a clean checkout.
-     - fixed: every level of both revisions passes its whole sign-off run
-       from one build of commit b8fb1f4 with an empty build folder; flat
-       hold at FF stays a listed miss
-     - ``runs/signoff_one_commit.rst``
+     - fixed at b8fb1f4, where every level of both revisions passed its
+       whole sign-off run from one build with an empty build folder. The
+       top's repair and the revisions changed after it (flat timing across
+       the hierarchy and the ``fp_*`` inputs' setup), and the release build
+       of cc8e9f9 has its release runs of every level but rob_top_eco; open
+       until that one has run
+     - ``runs/signoff_one_commit.rst``, ``runs/signoff_release.rst``
    * - C4
      - minor
      - The plan gave the partitions' M6 supply set as repeating every

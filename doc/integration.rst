@@ -102,14 +102,14 @@ minimum, mean and maximum over its registers) are:
 =============== ======================= =======================
 Pin             SS (ps)                 FF (ps)
 =============== ======================= =======================
-top ``clk``      615.1 / 628.9 / 654.4   343.7 / 353.0 / 370.0
-top ``ring_clk`` 371.1 / 375.0 / 388.2   217.8 / 223.9 / 226.1
+top ``clk``      615.1 / 628.8 / 654.4   343.7 / 352.9 / 370.0
+top ``ring_clk`` 371.3 / 375.1 / 388.2   217.8 / 224.0 / 226.2
 bank ``clk``     303.7 / 317.9 / 333.0   164.0 / 178.8 / 198.4
 tagger ``clk``   189.7 / 195.7 / 213.1   107.1 / 112.0 / 127.9
 =============== ======================= =======================
 
 Across the hierarchy (flat timing, every register of every level) ``clk``
-arrives between 574.3 and 654.4 ps at SS and between 333.4 and 386.1 ps at
+arrives between 574.4 and 654.4 ps at SS and between 333.4 and 386.1 ps at
 FF. The revision changes none of these by more than 0.1 ps. The resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the top's pins; each is
 synchronized to its clock inside the top and reaches every partition from a
@@ -144,15 +144,16 @@ Remaining margins
 The sign-off margins of every level of both revisions, setup and hold in
 each mode at SS and FF, transitions, port-register skew, IR drop on each
 rail against its share, utilization and power, are in ``doc/margins.rst``,
-written by ``scripts/signoff_margins.py`` from the whole sign-off runs of
-commit b8fb1f4 (``runs/signoff_one_commit.rst``). The thinnest are the
-top's: setup +0.006 ps at SS on ``fp_desc[131]`` in the base revision and
-+1.6 ps on ``fp_desc[6]`` in the revision, and hold at FF +4.6 ps on
-``fp_desc[88]`` in the revision, all on ``fp_*`` inputs. On those paths
-sign-off's clock arrives at the port reference register about 20 ps later
-than the flow reads it, and at the capturing registers about 9 ps later
-(``runs/signoff_one_commit.rst``); a chip that moves the ``fp_*`` budgets
-by more than a picosecond should expect to repair them.
+written by ``scripts/signoff_margins.py`` from the release runs on the build
+of commit cc8e9f9 (``runs/signoff_release.rst``); the revision's top has had
+its slack check alone. The thinnest are the top's, all on ``fp_*`` inputs:
+setup +3.4 ps at SS on ``fp_tag[12]`` and hold +9.3 ps at FF on
+``fp_desc[245]`` in the base revision, and in the revision setup +7.8 ps on
+``fp_tag[12]`` and hold +4.6 ps on ``fp_desc[72]`` (slack check alone).
+Sign-off reads these paths 6 to 10 ps worse than the layout's repair stage,
+whose ports' reference it takes, as sign-off does, on extracted clock
+arrivals (``runs/flat_port_timing.rst``); a chip that moves the ``fp_*``
+budgets by more than a few picoseconds should expect to repair them.
 
 The figures that the sign-off command does not judge come from the project's
 own checks on the same build:
@@ -160,25 +161,29 @@ own checks on the same build:
 ==================================== ================== ==================
 Figure (limit)                       Base               Revision
 ==================================== ================== ==================
-Flat setup at SS (0)                 +13.9 ps           +5.0 ps
-Flat hold at SS (0)                  +17.9 ps           +10.0 ps
-Flat hold at FF (0)                  -3.7 ps (miss)     -8.2 ps (miss)
-Skew across the hierarchy, SS (120)  80.0 ps            80.1 ps
+Flat setup at SS (0)                 +13.2 ps           +1.3 ps
+Flat hold at SS (0)                  +14.1 ps           +18.5 ps
+Flat hold at FF (0)                  +1.2 ps            +3.7 ps
+Skew across the hierarchy, SS (120)  80.0 ps            80.0 ps
 Skew across the hierarchy, FF        52.7 ps            52.7 ps
-Skew inside the bank, SS (60)        55.6 ps            55.6 ps
-Skew inside the tagger, SS (60)      41.8 ps            41.9 ps
-SLVT share, bank/tagger/top (35%)    14.6/3.6/13.5%     14.7/3.7/13.5%
-Hold-buffer area (7%)                1.02/6.40/3.58%    1.03/6.91/3.60%
-Cells added or resized (3%)          -                  0.09/1.23/0.78%
-Furthest move (two rows)             -                  0 rows
+Skew inside the bank, SS (60)        55.6 ps            56.3 ps
+Skew inside the tagger, SS (60)      41.8 ps            41.8 ps
+SLVT share, bank/tagger/top (35%)    14.6/3.6/13.7%     14.7/3.7/13.6%
+Hold-buffer area (7%)                1.02/6.40/3.55%    1.03/6.83/3.62%
+Cells added or resized (3%)          -                  0.14/1.04/0.91%
+Furthest move (two rows)             -                  1 row (bank)
 ==================================== ================== ==================
 
 Flat timing (``make flat-timing``, ``REVISION=eco`` for the revision) reads
-every level's netlist and extraction together. Its hold misses at FF are on
-``tag_rsp_bucket`` outputs, which leave the tagger through one output buffer
-each: the top's own timing reads them through the tagger's view, whose clock
-pessimism removal credits about 33 ps that flat timing does not, and flat
-timing takes its port reference from the mean over every register of the
-hierarchy, not the top's own. A chip that times the top flat should give
-these outputs about 10 ps more hold, or take them at the tagger's view. The
-listed miss is ``flat_hold_wns_ps`` in ``signoff/pending``.
+every level's netlist and extraction together, and fails on negative setup
+or hold as on skew. Its thinnest ends are port paths: the ``enq_*`` outputs
+(setup +1.3 ps at SS in the revision, hold +1.2 ps at FF in the base) and
+``tag_rsp_bucket[43]`` (hold +3.7 ps at FF in the revision). The tagger
+launches the ``tag_rsp_*`` outputs from registers clocked about 80 ps before
+the banks', so each has a delay cell at the top ahead of its output buffer
+(``runs/flat_port_timing.rst``). A flat port slack depends on which register
+near the mean becomes the reference, through the clock pessimism that it
+shares with the launching register: two layouts a few cells apart moved
+``enq_valid[3]`` by 38 ps so. A chip that times the block flat should take
+the port budgets from the mean arrival, as the specification states them,
+and expect its own figures on these outputs to differ by that much.
