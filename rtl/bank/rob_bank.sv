@@ -510,20 +510,28 @@ module rob_bank #(
   logic                   advance_park;
   logic                   advance_release;
   logic [STATUS_BITS-1:0] advance_status;
+  logic                   b2_present_advance;   // slot after the head is parked
+  logic [WINDOWS-1:0]     present_advance;      // slot after the head parked, before B2
   logic                   window_park;
   logic                   window_release;
   logic [STATUS_BITS-1:0] window_status;
 
   assign b2_window = b2_hit && |(b2_onehot & win_valid_q);
   assign b2_present = |(b2_onehot & win_present);
+  assign b2_present_advance = |(b2_onehot & present_advance);
 
   assign distance_stay = b2_tag - b2_head;
   assign distance_advance = b2_tag + ~b2_head;
 
+  // An operand 16 or more tags ahead of a head whose slot is parked waits:
+  // the drain releases that run and moves the head, and the operand may then
+  // fall inside the window. It is released as AHEAD only against a head whose
+  // slot is empty, which only its own tag or the timeout fills.
+
   // Head stays
   assign stay_near = (distance_stay < TAG_BITS'(SLOTS));
   assign stay_park = stay_near && !slot_taken;
-  assign stay_release = !stay_park;
+  assign stay_release = !stay_park && (stay_near || distance_stay[11] || !b2_present);
 
   always_comb begin
     if (stay_near) begin
@@ -540,7 +548,8 @@ module rob_bank #(
   assign advance_near = (distance_advance < TAG_BITS'(SLOTS));
   assign advance_conflict = b2_present && (b2_tag[3:0] == b2_head[3:0]);
   assign advance_park = advance_near && !slot_taken;
-  assign advance_release = !advance_near || (slot_taken && !advance_conflict);
+  assign advance_release = (!advance_near && (distance_advance[11] || !b2_present_advance))
+                           || (advance_near && slot_taken && !advance_conflict);
 
   always_comb begin
     if (advance_near) begin
@@ -557,9 +566,10 @@ module rob_bank #(
   assign window_status = b2_drain_takes ? advance_status : stay_status;
 
   // DRAIN FOCUS
-  // An operand 16 or more tags ahead of its window head holds B2 until the
-  // drain has moved that head. The arbiter's next pick therefore starts at that
-  // window, so the hold does not last whole round-robin passes. The flag comes
+  // An operand 16 or more tags ahead of its window head holds B2 while the
+  // head slot is parked, until the drain has moved that head past the run.
+  // The arbiter's next pick therefore starts at that window, so the hold does
+  // not last whole round-robin passes. The flag comes
   // from B2's registers and loads only the arbiter's pointer, off the grant
   // path. B1's operand is left out, because its hinted head is found too late
   // in the cycle.
@@ -786,7 +796,6 @@ module rob_bank #(
   // window steers with its own grant bit instead of the reduced one.
   logic [SLOTS-1:0]   b2_slot_bit;
   logic [WINDOWS-1:0] free_local;
-  logic [WINDOWS-1:0] present_advance;  // slot after the head parked, before B2
 
   assign b2_slot_bit = SLOTS'(1) << b2_tag[3:0];
 

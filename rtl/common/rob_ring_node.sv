@@ -132,14 +132,12 @@ module rob_ring_node (
           end
         end
 
+        // The core answers every request, in reset too, and its ok bit says
+        // whether it performed the access; the status follows that bit.
         RING_REQUEST: begin
           if (acknowledge_sync) begin
             request <= 1'b0;
             response_status <= RING_OK;
-            ring_state <= RING_SEND_HEADER;
-          end else if (!core_ready_sync) begin
-            request <= 1'b0;
-            response_status <= RING_ABORTED;
             ring_state <= RING_SEND_HEADER;
           end
         end
@@ -268,17 +266,26 @@ module rob_ring_node (
 
   // CORE HANDSHAKE
   // After a core reset the core stays not ready until it sees the request low. A
-  // request still high from before the reset is acknowledged with the ok bit clear,
-  // so the ring reports it as aborted and the register file never sees it.
+  // request that the core sees high during its reset, or still high from before
+  // it, is acknowledged with the ok bit clear, so the ring reports it as aborted
+  // and the register file never sees it. A request that reaches the core only
+  // after the reset is performed and answered ok. An answer given before the
+  // reset stands, with its read data, until the request falls.
   assign capture = core_ready && request_sync && !acknowledge && !access_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       core_ready <= 1'b0;
-      acknowledge <= 1'b0;
       access_valid <= 1'b0;
-      core_ok <= 1'b0;
-      core_error <= 1'b0;
+      if (!request_sync) begin
+        acknowledge <= 1'b0;
+        core_ok <= 1'b0;
+        core_error <= 1'b0;
+      end else if (!acknowledge) begin
+        acknowledge <= 1'b1;
+        core_ok <= 1'b0;
+        core_error <= 1'b0;
+      end
     end else begin
       access_valid <= capture;
       if (!request_sync) begin
@@ -304,14 +311,15 @@ module rob_ring_node (
     end
   end
 
-  // Read data clears one cycle after the ok bit. A ring capture that still sees ok
-  // set at the reset edge therefore sees the whole word stable.
+  // In a reset, read data clears one cycle after the ok bit, and stays while an
+  // answer with the ok bit set waits for the ring. A ring capture therefore
+  // sees the whole word stable.
   always_ff @(posedge clk) begin
     reset_delay_n <= reset_n;
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_delay_n) begin
+    if (!reset_delay_n && !core_ok) begin
       core_data <= 32'd0;
     end else if (access_valid) begin
       core_data <= access_read_data;
