@@ -97,7 +97,9 @@ set eco_trim_reserve 3
 # view, whose clock pessimism removal reads hold over 30 ps better than flat
 # timing: tag_rsp_bucket[43] read +32 ps here and -3.2 ps flat once its four
 # delay cells had come off. Cells whose shortest path starts in a partition
-# keep their delay cells and flavours.
+# keep their flavours, and keep their delay cells unless the level sets
+# eco_partition_hold_allowance, which such a cell's hold must keep on top of
+# the margin and reserve.
 proc hold_from_partition {pin} {
   set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -121,8 +123,15 @@ if {!$revision} {
   }
   foreach name $names {
     set pin [get_pins $name/Y]
-    if {[get_property $pin slack_max] >= $eco_setup_margin || [hold_from_partition $pin]} {
+    if {[get_property $pin slack_max] >= $eco_setup_margin} {
       continue
+    }
+    set allowance 0
+    if {[hold_from_partition $pin]} {
+      if {![info exists ::eco_partition_hold_allowance]} {
+        continue
+      }
+      set allowance $::eco_partition_hold_allowance
     }
     # The cell's own shortest delay, rise and fall, from the arrivals at its
     # input and output.
@@ -131,7 +140,7 @@ if {!$revision} {
     foreach edge {rise fall} {
       set delay [expr {max($delay, [get_property $pin arrival_min_$edge] - [get_property $input arrival_min_$edge])}]
     }
-    if {[get_property $pin slack_min] - $delay > $eco_hold_margin + $eco_trim_reserve} {
+    if {[get_property $pin slack_min] - $delay > $eco_hold_margin + $eco_trim_reserve + $allowance} {
       remove_buffers $name
       incr trimmed
     }
@@ -240,13 +249,20 @@ if {$revision && [info exists ::eco_revision_swaps] && $::eco_revision_swaps} {
 # Outside the revision, each output port that the level lists under
 # port_delay_outputs gets one port_delay_cell ahead of its output buffer, at
 # the buffer's place. The level's settings say why its own timing cannot see
-# the need; the revision keeps the cells.
+# the need; the revision keeps the cells. A port whose setup slack is under
+# port_delay_min_slack keeps its path as it is, since the hold repair has
+# already padded it.
 if {!$revision && [info exists ::port_delay_outputs]} {
   set delay_master [lindex [get_lib_cells */$::port_delay_cell] 0]
   set padded 0
+  set kept 0
   foreach port [get_ports $::port_delay_outputs] {
     if {[get_property $port direction] ne "output"} {
       error "eco: port [get_full_name $port] under port_delay_outputs is no output"
+    }
+    if {[get_property $port slack_max] < $::port_delay_min_slack} {
+      incr kept
+      continue
     }
     set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
     if {[llength $drivers] != 1} {
@@ -263,7 +279,7 @@ if {!$revision && [info exists ::port_delay_outputs]} {
       -buffer_name port_delay -net_name port_delay
     incr padded
   }
-  puts "eco: $padded output ports given a $::port_delay_cell ahead of their buffers"
+  puts "eco: $padded output ports given a $::port_delay_cell ahead of their buffers, $kept short of setup slack left as they are"
 }
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $::delay_cells

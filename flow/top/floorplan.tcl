@@ -114,8 +114,14 @@ dict for {inst region} [grow_regions $seeds] {
 set ingress [dict get $members ingress]
 set egress [dict get $members egress]
 set egress_width [expr {max(2 * $edge_strip, [cell_area $egress] / $region_utilization / $core_height)}]
-set banks_width [expr {4 * $bank_width + 4 * $channel}]
-set bank_x [snap_down [expr {$core_right - $egress_width - $edge_strip - $banks_width + $channel}] $supply_pitch]
+
+# Banks stand a whole number of supply pitches apart, so the channel is the
+# widest that this leaves under its setting. Rounded up instead, it grew past
+# 16 um and took the room of the egress strip.
+set bank_step [snap_down [expr {$bank_width + $channel}] $supply_pitch]
+set channel [expr {$bank_step - $bank_width}]
+set banks_width [expr {3 * $bank_step + $bank_width}]
+set bank_x [snap_down [expr {$core_right - $egress_width - $edge_strip - $banks_width}] $supply_pitch]
 set tagger_x [snap_up [expr {$core_left + $edge_strip}] $supply_pitch]
 set tagger_y [snap_down [expr {$core_top - $edge_strip - $tagger_height}] $partition_step_y]
 if {$tagger_x + $tagger_width + $channel > $bank_x} {
@@ -144,7 +150,7 @@ set x $bank_x
 foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list $x $bank_y] -orientation R0 -exact
   $bank setPlacementStatus FIRM
-  set x [snap_up [expr {$x + $bank_width + $channel}] $supply_pitch]
+  set x [expr {$x + $bank_step}]
 }
 place_macro -macro_name [$tagger getName] -location [list $tagger_x $tagger_y] -orientation R0 -exact
 $tagger setPlacementStatus FIRM

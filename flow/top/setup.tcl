@@ -5,7 +5,7 @@ set core_margin_x 1.296                 ;# 24 sites, a whole number of M5 pitche
 set core_margin_y 2.16                  ;# 8 rows
 set edge_strip 5.4                      ;# top rows between the core edge and any partition
 set south_strip 16.2                    ;# under the bank row, where the ring, scan and release wires run
-set channel 11.52                       ;# between neighbouring banks, at most 12 um
+set channel 11.52                       ;# between neighbouring banks at most, on the supply pitch
 set partition_step_x 0.576              ;# sites and M3, M5 and M7 tracks
 set partition_step_y 0.192              ;# M4 tracks and the reserved M6 tracks
 set partition_halo 1.08
@@ -45,13 +45,15 @@ set setup_margin 12                     ;# flat timing reads output ports 9 ps w
 set eco_revision_swaps 1                 ;# the revision's hold repair took setup from +11.2 to +1.5 ps
 set eco_swap_margin 30                   ;# sign-off read the fp_* inputs 15 ps worse than the flow (its reference register 21 ps later)
 set eco_revision_hold_margin 4          ;# sign-off reads the fp_* inputs' hold within 1 ps of the repair stage; 8 ps cost them their setup
+set eco_partition_hold_allowance 35     ;# flat timing reads hold of paths from a partition 30 to 35 ps worse
 set slew_margin 25                      ;# percent of 120 ps, for a later 90 ps limit on data nets
 # The tagger launches the tag_rsp_* outputs straight to the ports from
 # registers clocked about 80 ps before the banks' at FF. Flat timing, whose
 # ports' reference is a register near the mean over the whole hierarchy,
 # read hold at -3.7 ps on tag_rsp_bucket[43] (-8.2 ps with the revision's
 # 10 ps uncertainty), where the top's own sign-off, through the tagger's
-# view, read +56 ps. Their setup keeps over 170 ps at SS. The base repair
-# puts a delay cell of about 18 ps at FF ahead of each one's output buffer.
+# view, read +56 ps. The base repair puts a delay cell of about 18 ps at FF
+# ahead of the output buffer of each one with setup slack to spare.
 set port_delay_outputs {tag_rsp_bucket* tag_rsp_tag* tag_rsp_valid*}
 set port_delay_cell HB1xp67_ASAP7_75t_R
+set port_delay_min_slack 40             ;# ps of setup slack a port needs to take the cell
