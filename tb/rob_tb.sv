@@ -161,18 +161,28 @@ module rob_tb;
   int last_credit_cycle [4][4];
   int west_pointer [4];
   int west_percent [4];
+  int west_burst = 0;              // cycles a lane stays on one bank, lanes staggered, or 0 to rotate
   bit junk_inputs = 1'b1;
 
   // GENERATOR
+  localparam int SHAPE_THREE_SWAPS = 0;
+  localparam int SHAPE_SWAPS = 1;
+  localparam int SHAPE_SHUFFLE = 2;
   bit gen_on [4];
   int gen_sets = 8;
   int gen_salt = 0;
   int gen_macro = -1;               // expected-tag macro of every bucket, or -1 for both
   bit gen_reorder = 1'b0;
+  int gen_shape = SHAPE_THREE_SWAPS; // reordered blocks: SHAPE_THREE_SWAPS, SHAPE_SWAPS or SHAPE_SHUFFLE
+  int gen_block = 16;              // tags in a block of SHAPE_SWAPS or SHAPE_SHUFFLE
+  int gen_swaps = 8;               // disjoint swaps in a block of SHAPE_SWAPS
+  int gen_run = 1;                 // descriptors of one bucket in a row before the next bucket
+  bit gen_closing = 1'b0;          // stopped, sending the rest of the open blocks in rotation
   int gen_anomaly = 0;             // anomalies per thousand descriptors
   int gen_expect = ANY_STATUS;
   bit gen_probe = 1'b0;
   int gen_slot [4][4];
+  int gen_run_count [4][4];
   logic [11:0] gen_next [ALL_BUCKETS];
   int reorder_block [ALL_BUCKETS][$];
 
@@ -202,9 +212,15 @@ module rob_tb;
   int watch_to = 0;
   int watch_misses [4];
 
+  // BANK INPUTS
+  int bank_arrival [MAX_RECORDS];  // cycle in which the descriptor is on its bank's input pins
+
   // RING HOST
   logic [31:0] frame_header [$];
   logic [31:0] frame_data [$];
+  int frame_cycle [$];             // ring cycle of each response header on ring_out
+  int ring_word_cycle = 0;
+  int ring_latency_worst [4];      // by status, ring cycles from request header to response header
   bit ring_open = 1'b0;
   bit ring_word_pending = 1'b0;
   logic [31:0] ring_word = '0;
@@ -239,14 +255,17 @@ module rob_tb;
         credits[lane][bank] = 0;
         last_credit_cycle[lane][bank] = 0;
         gen_slot[lane][bank] = 0;
+        gen_run_count[lane][bank] = 0;
       end
     end
     for (int i = 0; i < MAX_RECORDS; i++) begin
       not_before[i] = 0;
       overflow_send[i] = 1'b0;
+      bank_arrival[i] = -1;
     end
     for (int i = 0; i < 16; i++) key_pool[i] = '0;
     for (int i = 0; i < 5; i++) ring_outcomes[i] = 0;
+    for (int i = 0; i < 4; i++) ring_latency_worst[i] = -1;
     for (int bucket = 0; bucket < ALL_BUCKETS; bucket++) gen_next[bucket] = '0;
   end
 
@@ -284,6 +303,7 @@ module rob_tb;
 
     check_link();
     check_tags();
+    watch_bank_inputs();
     east_step();
     generate_descriptors();
     west_step();
@@ -368,6 +388,19 @@ module rob_tb;
     end
   endtask
 
+  // BANK INPUTS
+  // The cycle in which a descriptor is on its bank's input pins, after the top's queues, crossbar
+  // and channel stage, for the cases that must know how the bank sees a sequence.
+  task automatic watch_bank_inputs();
+    for (int bank = 0; bank < 4; bank++) begin
+      if (dut.bank_fp_valid[bank] === 1'b1) begin
+        int id;
+        id = model.decode(dut.bank_fp_desc[bank]);
+        if (id >= 0 && bank_arrival[id] < 0) bank_arrival[id] = cycle;
+      end
+    end
+  endtask
+
   // EAST RECEIVERS
   task automatic east_step();
     for (int lane = 0; lane < 4; lane++) begin
@@ -421,12 +454,117 @@ module rob_tb;
   function automatic void gen_reset();
     for (int bucket = 0; bucket < ALL_BUCKETS; bucket++) reorder_block[bucket].delete();
     for (int lane = 0; lane < 4; lane++) begin
-      for (int bank = 0; bank < 4; bank++) gen_slot[lane][bank] = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        gen_slot[lane][bank] = 0;
+        gen_run_count[lane][bank] = 0;
+      end
     end
   endfunction
 
+  // The next bucket of a west lane and bank after gen_run descriptors of the current one
+  function automatic void gen_advance(int lane, int bank);
+    gen_run_count[lane][bank]++;
+    if (gen_run_count[lane][bank] >= gen_run) begin
+      gen_run_count[lane][bank] = 0;
+      gen_slot[lane][bank] = (gen_slot[lane][bank] + 1) % gen_sets;
+    end
+  endfunction
+
+  // Blocks of gen_block tags with gen_swaps disjoint swaps. Each swap starts at a free position
+  // and takes a free position 1 to 15 later, and no tag goes out 16 or more above the lowest
+  // tag of the bucket not yet sent. A pick that leaves a position without a partner, or the
+  // wrong number of swaps, draws the block again.
+  function automatic void swap_block(logic [11:0] bucket);
+    int order [];
+    bit sent [];
+    bit done;
+    order = new[gen_block];
+    sent = new[gen_block];
+    done = 1'b0;
+    for (int attempt = 0; attempt < 1000 && !done; attempt++) begin
+      int made;
+      int lowest;
+      made = 0;
+      lowest = 0;
+      done = 1'b1;
+      for (int position = 0; position < gen_block; position++) begin
+        order[position] = -1;
+        sent[position] = 1'b0;
+      end
+
+      // Partners
+      for (int position = 0; position < gen_block && done; position++) begin
+        int free_after;
+        int choices [$];
+        choices.delete();
+
+        // The end of a swap sends the tag of its start
+        if (order[position] >= 0) begin
+          sent[order[position]] = 1'b1;
+          continue;
+        end
+        while (lowest < gen_block && sent[lowest]) lowest++;
+        free_after = 0;
+        for (int later = position; later < gen_block; later++) if (order[later] < 0) free_after++;
+        if (made < gen_swaps && $urandom_range(free_after - 1) < 2 * (gen_swaps - made)) begin
+          for (int later = position + 1; later < gen_block && later <= position + 15 && later <= lowest + 15; later++) begin
+            if (order[later] < 0) choices.push_back(later);
+          end
+          if (choices.size() == 0) begin
+            done = 1'b0;
+          end else begin
+            int partner;
+            partner = choices[$urandom_range(choices.size() - 1)];
+            order[position] = partner;
+            order[partner] = position;
+            sent[partner] = 1'b1;
+            made++;
+          end
+        end else begin
+          order[position] = position;
+          sent[position] = 1'b1;
+        end
+      end
+      if (made != gen_swaps) done = 1'b0;
+
+      // Reach: no tag 16 or more above the lowest one not yet sent
+      if (done) begin
+        for (int position = 0; position < gen_block; position++) sent[position] = 1'b0;
+        lowest = 0;
+        for (int position = 0; position < gen_block; position++) begin
+          while (lowest < gen_block && sent[lowest]) lowest++;
+          if (order[position] - lowest > 15) done = 1'b0;
+          sent[order[position]] = 1'b1;
+        end
+      end
+    end
+    if (!done) begin
+      fail($sformatf("no block of %0d tags with %0d swaps found", gen_block, gen_swaps));
+      for (int position = 0; position < gen_block; position++) order[position] = position;
+    end
+    for (int position = 0; position < gen_block; position++) reorder_block[bucket].push_back(int'(gen_next[bucket]) + order[position]);
+    gen_next[bucket] = gen_next[bucket] + 12'(gen_block);
+  endfunction
+
+  // Blocks of gen_block tags in random order.
+  function automatic void shuffle_block(logic [11:0] bucket);
+    int order [];
+    order = new[gen_block];
+    for (int position = 0; position < gen_block; position++) order[position] = position;
+    for (int position = gen_block - 1; position > 0; position--) begin
+      int other;
+      int keep;
+      other = $urandom_range(position);
+      keep = order[position];
+      order[position] = order[other];
+      order[other] = keep;
+    end
+    for (int position = 0; position < gen_block; position++) reorder_block[bucket].push_back(int'(gen_next[bucket]) + order[position]);
+    gen_next[bucket] = gen_next[bucket] + 12'(gen_block);
+  endfunction
+
   // Tags come in order, or in blocks of sixteen with three random swaps, so that every
-  // arrival stays within fifteen of the head.
+  // arrival stays within fifteen of the head. The other shapes keep to the same reach.
   function automatic logic [11:0] gen_tag(logic [11:0] bucket);
     logic [11:0] tag;
     if (!gen_reorder) begin
@@ -434,6 +572,8 @@ module rob_tb;
       gen_next[bucket] = tag + 12'd1;
       return tag;
     end
+    if (reorder_block[bucket].size() == 0 && gen_shape == SHAPE_SWAPS) swap_block(bucket);
+    if (reorder_block[bucket].size() == 0 && gen_shape == SHAPE_SHUFFLE) shuffle_block(bucket);
     if (reorder_block[bucket].size() == 0) begin
       int order [16];
       for (int i = 0; i < 16; i++) order[i] = i;
@@ -458,6 +598,7 @@ module rob_tb;
     id = model.create(bucket, tag, expect_status);
     not_before[id] = 0;
     overflow_send[id] = 1'b0;
+    bank_arrival[id] = -1;
     return id;
   endfunction
 
@@ -467,7 +608,7 @@ module rob_tb;
     int id;
     int expect_status;
     bucket = make_bucket(bank, lane, gen_slot[lane][bank]);
-    gen_slot[lane][bank] = (gen_slot[lane][bank] + 1) % gen_sets;
+    gen_advance(lane, bank);
     expect_status = gen_expect;
     if (gen_anomaly > 0 && $urandom_range(999) < gen_anomaly) begin
       case ($urandom_range(3))
@@ -488,11 +629,49 @@ module rob_tb;
     return id;
   endfunction
 
+  // Once the generator stops, the rest of each open block goes out in the same rotation, so the
+  // buckets keep their spacing to the end.
+  function automatic int closing_item(int lane, int bank);
+    for (int step = 0; step < gen_sets; step++) begin
+      logic [11:0] bucket;
+      bucket = make_bucket(bank, lane, gen_slot[lane][bank]);
+      if (reorder_block[bucket].size() > 0) begin
+        int id;
+        id = new_descriptor(bucket, 12'(reorder_block[bucket].pop_front()), gen_expect);
+        gen_advance(lane, bank);
+        return id;
+      end
+      gen_run_count[lane][bank] = 0;
+      gen_slot[lane][bank] = (gen_slot[lane][bank] + 1) % gen_sets;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit blocks_open();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int slot = 0; slot < gen_sets; slot++) begin
+          if (reorder_block[make_bucket(bank, lane, slot)].size() > 0) return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic generate_descriptors();
     for (int lane = 0; lane < 4; lane++) begin
       if (gen_on[lane]) begin
         for (int bank = 0; bank < 4; bank++) begin
           while (west_queue[lane][bank].size() < 2) west_queue[lane][bank].push_back(gen_item(lane, bank));
+        end
+      end else if (gen_closing) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          while (west_queue[lane][bank].size() < 2) begin
+            int id;
+            id = closing_item(lane, bank);
+            if (id < 0) break;
+            west_queue[lane][bank].push_back(id);
+          end
         end
       end
     end
@@ -516,6 +695,7 @@ module rob_tb;
         for (int step = 0; step < 4 && id < 0; step++) begin
           int bank;
           bank = (west_pointer[lane] + step) % 4;
+          if (west_burst > 0 && bank != (lane + cycle / west_burst) % 4) continue;
           if (west_queue[lane][bank].size() > 0 && credits[lane][bank] > 0 &&
               not_before[west_queue[lane][bank][0]] <= cycle) begin
             id = west_queue[lane][bank].pop_front();
@@ -610,12 +790,14 @@ module rob_tb;
       if ($isunknown(ring_out_data)) fail($sformatf("ring_out_data is X (%h)", ring_out_data));
       if (!ring_word_pending) begin
         ring_word = ring_out_data;
+        ring_word_cycle = ring_cycle;
         ring_word_pending = 1'b1;
       end else begin
         ring_word_pending = 1'b0;
         if (!ring_open) fail($sformatf("ring frame %h %h with no access open", ring_word, ring_out_data));
         frame_header.push_back(ring_word);
         frame_data.push_back(ring_out_data);
+        frame_cycle.push_back(ring_word_cycle);
       end
     end else if (ring_word_pending) begin
       fail($sformatf("ring header %h without its data word", ring_word));
@@ -625,13 +807,18 @@ module rob_tb;
 
   // RING HOST
   // One access at a time: header and data on two ring cycles, then wait for the frame at ring_out.
+  // The latency counts ring cycles from the request header on ring_in to the response header on
+  // ring_out, the worst kept for each status.
   task automatic ring_access(input int hop, input bit write, input logic [7:0] address, input logic [31:0] data,
                              output int status, output logic [31:0] read_data, output bit answered,
                              input bit start_now = 1'b0, input int wait_limit = 120);
     logic [31:0] header;
+    int header_cycle;
+    int latency;
     header = {4'(hop), 1'b0, write, 2'b00, 16'h0000, address};
     frame_header.delete();
     frame_data.delete();
+    frame_cycle.delete();
     ring_open = 1'b1;
     answered = 1'b0;
     status = -1;
@@ -639,6 +826,7 @@ module rob_tb;
     if (!start_now) @(ring_tick);
     ring_in_valid = 1'b1;
     ring_in_data = header;
+    header_cycle = ring_cycle;
     @(ring_tick);
     ring_in_data = data;
     @(ring_tick);
@@ -653,8 +841,10 @@ module rob_tb;
     answered = 1'b1;
     header = frame_header.pop_front();
     read_data = frame_data.pop_front();
+    latency = frame_cycle.pop_front() - header_cycle;
     status = int'(header[25:24]);
     ring_outcomes[status]++;
+    if (hop <= 5 && latency > ring_latency_worst[status]) ring_latency_worst[status] = latency;
     if (hop > 5) begin
       if (header !== {4'(hop - 6), 1'b0, write, 2'b00, 16'h0000, address} || read_data !== data) begin
         fail($sformatf("unclaimed ring request came back as %h %h", header, read_data));
@@ -819,6 +1009,17 @@ module rob_tb;
         west_queue[lane_of(full_bucket)][full_bucket[11:10]].push_back(id);
       end
     end
+  endtask
+
+  // Stopping in rotation: the rest of every open block follows the generator's own order.
+  task automatic close_blocks(int limit);
+    int start;
+    for (int lane = 0; lane < 4; lane++) gen_on[lane] = 1'b0;
+    gen_closing = 1'b1;
+    start = cycle;
+    while (blocks_open() && cycle - start < limit) @(tick);
+    gen_closing = 1'b0;
+    if (blocks_open()) fail($sformatf("reordered blocks still open %0d cycles after the generator stopped", limit));
   endtask
 
   task automatic wait_drained(int limit = 6000);
@@ -2206,6 +2407,7 @@ module rob_tb;
     logic [31:0] value;
     bit answered;
     logic [11:0] bucket;
+    for (int i = 0; i < 4; i++) ring_latency_worst[i] = -1;
 
     // Identity of every node
     expect_register(HOP_TOP, REG_NODE_INFO, NODE_INFO_TOP, "top NODE_INFO");
@@ -2298,6 +2500,11 @@ module rob_tb;
     wait_cycles(10);
     expect_status(HOP_TAGGER, REG_NODE_INFO, 1'b0, RING_CORE_IN_RESET, "tagger read in core reset");
     expect_status(HOP_BANK0 + 1, REG_TIMEOUT, 1'b1, RING_CORE_IN_RESET, "bank 1 write in core reset");
+
+    // Every node in the held reset, for the latency of its answer
+    for (int hop = HOP_TOP; hop < HOP_BANK0 + 4; hop++) begin
+      expect_status(hop, REG_NODE_INFO, 1'b0, RING_CORE_IN_RESET, $sformatf("hop %0d read in core reset", hop));
+    end
     release_core_reset();
     wait_link_ready();
     expect_register(HOP_BANK0 + 1, REG_TIMEOUT, 32'(TIMEOUT_DEFAULT), "bank 1 TIMEOUT after core reset");
@@ -2352,6 +2559,12 @@ module rob_tb;
         wait_link_ready();
       end
     end
+
+    // Ring latency, from the request header on ring_in to the response header on ring_out
+    if (ring_latency_worst[RING_OK] < 0) fail("no ring access answered OK to measure its latency");
+    if (ring_latency_worst[RING_CORE_IN_RESET] < 0) fail("no ring access answered CORE_IN_RESET to measure its latency");
+    $display("FIGURE ring_latency_performed_cycles %0d", ring_latency_worst[RING_OK]);
+    $display("FIGURE ring_latency_core_in_reset_cycles %0d", ring_latency_worst[RING_CORE_IN_RESET]);
   endtask
 
   task automatic test_statuses();
@@ -2511,6 +2724,266 @@ module rob_tb;
     check_top_counters();
   endtask
 
+  // WINDOW REACH
+  // A window has sixteen slots, so a descriptor at most fifteen tags above the lowest tag of its
+  // bucket that has not yet reached the bank must park, once the drain has released the parked
+  // run at its head, and never leave AHEAD.
+  task automatic test_window_reach();
+    int tags [$];
+    int load_cycles;
+    int records_before;
+    int ahead_before;
+    ready_all(100);
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
+
+    // Directed: tags 1 to 5, then 0, then 20 after a gap of 0 to 6 cycles, then 6 to 19 and
+    // 21 to 45, one a cycle. Each bank takes a fresh bucket on its own west lane, so the four
+    // sequences do not meet in the top.
+    for (int tag = 1; tag <= 5; tag++) tags.push_back(tag);
+    tags.push_back(0);
+    tags.push_back(20);
+    for (int tag = 6; tag <= 19; tag++) tags.push_back(tag);
+    for (int tag = 21; tag <= 45; tag++) tags.push_back(tag);
+    for (int gap = 0; gap <= 6; gap++) begin
+      int ids [4][$];
+      int start;
+      start = cycle + 4;
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [11:0] bucket;
+        bucket = {2'(bank), 8'(120 + gap), 2'(bank)};
+        if (gen_next[bucket] != 12'd0) fail($sformatf("window reach: bucket %h is not fresh", bucket));
+        foreach (tags[i]) begin
+          int earliest;
+          earliest = start + i + ((i >= 6) ? gap : 0);
+          ids[bank].push_back(send(bucket, 12'(tags[i]), ORDERED, earliest));
+        end
+      end
+      wait_drained();
+
+      // The bank must see tags 1 to 5, 0 and 20 as sent, one a cycle with the gap before 20,
+      // and the rest in order. Those may come later than sent, when the bank's hold of tag 20
+      // keeps its input credits.
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int i = 1; i < ids[bank].size(); i++) begin
+          int spacing;
+          int expected;
+          spacing = bank_arrival[ids[bank][i]] - bank_arrival[ids[bank][i - 1]];
+          expected = (i == 6) ? gap + 1 : 1;
+          if (bank_arrival[ids[bank][i]] < 0 || bank_arrival[ids[bank][i - 1]] < 0) begin
+            fail($sformatf("window reach, gap %0d: tag %0d never seen on the input pins of bank %0d", gap, tags[i], bank));
+            break;
+          end else if ((i <= 6 && spacing != expected) || spacing < 1) begin
+            fail($sformatf("window reach, gap %0d: bank %0d saw tag %0d %0d cycles after tag %0d, expected %0d",
+                           gap, bank, tags[i], spacing, tags[i - 1], expected));
+            break;
+          end
+        end
+      end
+      $display("window reach, gap %0d: bank 0 saw the %0d tags over %0d cycles, sent over %0d", gap, tags.size(),
+               bank_arrival[ids[0][tags.size() - 1]] - bank_arrival[ids[0][0]] + 1,
+               model.record_send_edge[ids[0][tags.size() - 1]] - model.record_send_edge[ids[0][0]] + 1);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(HOP_BANK0 + bank, REG_SKIPPED, 32'h0, $sformatf("bank %0d SKIPPED after the directed reach", bank));
+      expect_register(HOP_BANK0 + bank, REG_AHEAD, 32'h0, $sformatf("bank %0d AHEAD after the directed reach", bank));
+    end
+
+    // Load: every west lane at full rate, sixteen buckets for each west lane and bank, each
+    // bucket on one lane. Every tag is in a disjoint swap with a position 1 to 15 later in its
+    // bucket, and none goes out 16 or more above the lowest one not yet sent. Each lane sends
+    // a run of one bucket's tags before the next bucket, and stays on one bank for a burst,
+    // the lanes staggered, so a bank takes one lane at a time and the arrivals of a bucket
+    // come back to back. TIMEOUT is long, so only the reach decides, and none may leave AHEAD
+    // or be skipped.
+    load_cycles = 3000;
+    gen_run = 16;
+    west_burst = 64;
+    void'($value$plusargs("reach_cycles=%d", load_cycles));
+    void'($value$plusargs("reach_run=%d", gen_run));
+    void'($value$plusargs("reach_burst=%d", west_burst));
+    records_before = model.records;
+    ahead_before = model.total_status[AHEAD];
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, 4000);
+    gen_reset();
+    gen_sets = 16;
+    gen_reorder = 1'b1;
+    gen_shape = SHAPE_SWAPS;
+    gen_block = 64;
+    void'($value$plusargs("reach_block=%d", gen_block));
+    gen_swaps = gen_block / 2;
+    gen_expect = ORDERED;
+    traffic_on();
+    wait_cycles(load_cycles);
+    close_blocks(20000);
+    stop_traffic();
+    wait_drained(4000 + 3000);
+    $display("window reach load: %0d cycles, runs of %0d, bursts of %0d, %0d descriptors, %0d AHEAD, %0d skipped tags",
+             load_cycles, gen_run, west_burst, model.records - records_before, model.total_status[AHEAD] - ahead_before,
+             model.total_skipped);
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(HOP_BANK0 + bank, REG_SKIPPED, 32'h0, $sformatf("bank %0d SKIPPED after the reach load", bank));
+      expect_register(HOP_BANK0 + bank, REG_AHEAD, 32'h0, $sformatf("bank %0d AHEAD after the reach load", bank));
+      set_timeout(bank, TIMEOUT_DEFAULT);
+    end
+    gen_sets = 8;
+    gen_run = 1;
+    west_burst = 0;
+    gen_reorder = 1'b0;
+    gen_shape = SHAPE_THREE_SWAPS;
+  endtask
+
+  // RING ABORT
+  // A write answered ABORTED must not be performed, so it leaves the register at its reset
+  // value, and a write the core performed is answered OK. A core reset pulse is swept over a
+  // write of 5000 to a bank's TIMEOUT. Its start counts clk cycles from the ring cycle in which
+  // the header is on the bank's ring input, and TIMEOUT is read back after the reset. The
+  // tagger and the top have no writable register, so the banks carry the case.
+  int abort_outcomes [4];
+
+  function automatic string ring_status_name(int status);
+    case (status)
+      RING_OK: return "OK";
+      RING_CORE_IN_RESET: return "CORE_IN_RESET";
+      RING_NO_REGISTER: return "NO_REGISTER";
+      RING_ABORTED: return "ABORTED";
+      default: return "none";
+    endcase
+  endfunction
+
+  task automatic abort_case(int bank, int start, int length, output string mark);
+    int hop;
+    int status;
+    int read_status;
+    logic [31:0] echo;
+    logic [31:0] value;
+    bit answered;
+    hop = HOP_BANK0 + bank;
+    mark = "x";
+    fork
+      ring_access(hop, 1'b1, REG_TIMEOUT, 32'd5000, status, echo, answered);
+      begin
+        // The header goes onto ring_in at this ring tick and reaches the bank's ring input hop
+        // ring cycles later.
+        @(ring_tick);
+        repeat (hop - 1) @(ring_tick);
+        @(posedge ring_clk);
+        repeat (start) @(tick);
+        #(0.1) rst_n = 1'b0;
+        repeat (length) @(tick);
+        #(0.1) rst_n = 1'b1;
+      end
+    join
+    wait_link_ready();
+    ring_read(hop, REG_TIMEOUT, read_status, value);
+
+    // ABORTED leaves the reset value, OK has written the value
+    if (!answered) begin
+      fail($sformatf("ring abort: bank %0d write with a core reset at %0d for %0d cycles was not answered", bank, start, length));
+    end else if (read_status != RING_OK) begin
+      fail($sformatf("ring abort: bank %0d TIMEOUT read after the reset answered %s", bank, ring_status_name(read_status)));
+    end else if (status == RING_ABORTED && value === 32'(TIMEOUT_DEFAULT)) begin
+      abort_outcomes[status]++;
+      mark = "A";
+      cover_hit("ring abort: write answered ABORTED and not performed");
+    end else if (status == RING_OK && value === 32'd5000 && echo === 32'd5000) begin
+      abort_outcomes[status]++;
+      mark = "O";
+      model.timeout[bank] = 5000;
+      cover_hit("ring abort: write performed and answered OK");
+    end else if (status == RING_CORE_IN_RESET && value === 32'(TIMEOUT_DEFAULT)) begin
+      // The node saw the core in reset before it raised the access, as the status table allows
+      abort_outcomes[status]++;
+      mark = "C";
+    end else begin
+      fail($sformatf("ring abort: bank %0d write of 5000 with a core reset %0d clk cycles after the header for %0d cycles: answered %s, TIMEOUT reads %0d",
+                     bank, start, length, ring_status_name(status), value));
+    end
+  endtask
+
+  task automatic test_ring_abort();
+    int starts [$];
+    int lengths [$];
+    string mark;
+    for (int i = 0; i < 4; i++) abort_outcomes[i] = 0;
+    cover_expect("ring abort: write answered ABORTED and not performed");
+    cover_expect("ring abort: write performed and answered OK");
+
+    // Bank 0 over a grid of starts 8 to 28 and lengths 4 to 25, with 10 and 13 in it
+    for (int start = 8; start <= 28; start += 2) starts.push_back(start);
+    for (int length = 4; length <= 25; length += 3) lengths.push_back(length);
+    foreach (starts[i]) begin
+      string row;
+      row = "";
+      foreach (lengths[j]) begin
+        abort_case(0, starts[i], lengths[j], mark);
+        row = {row, " ", mark};
+      end
+      $display("ring abort bank 0, start %2d, lengths 4 to 25 by 3:%s", starts[i], row);
+    end
+
+    // The other banks at a pulse that ends before the request reaches the core and at one
+    // that covers it
+    for (int bank = 1; bank < 4; bank++) begin
+      abort_case(bank, 10, 13, mark);
+      abort_case(bank, 24, 20, mark);
+    end
+    $display("ring abort: ABORTED %0d, OK %0d, CORE_IN_RESET %0d", abort_outcomes[RING_ABORTED],
+             abort_outcomes[RING_OK], abort_outcomes[RING_CORE_IN_RESET]);
+    for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
+  endtask
+
+  // RELEASE RATE WITH REORDERED BUCKETS
+  // Every west lane sends one descriptor a cycle, rotating over the four banks, with the egress
+  // always ready. The rate is printed, not judged; every release must still be ORDERED and no
+  // tag skipped.
+  task automatic reorder_workload(string name, int sets, int shape, int block, int swaps);
+    int count;
+    int skipped_before;
+    skipped_before = model.total_skipped;
+    gen_reset();
+    gen_sets = sets;
+    gen_reorder = 1'b1;
+    gen_shape = shape;
+    gen_block = block;
+    gen_swaps = swaps;
+    gen_expect = ORDERED;
+    traffic_on();
+    wait_cycles(300);
+    measure(2000, count);
+    $display("FIGURE %s %0d", name, count / 2);
+    stop_traffic();
+    wait_drained();
+    if (model.total_skipped != skipped_before) begin
+      fail($sformatf("%s: %0d tags skipped", name, model.total_skipped - skipped_before));
+    end
+  endtask
+
+  task automatic test_reorder_rate();
+    ready_all(100);
+
+    // W1: blocks of 64 in which half the positions start a swap, one bucket a lane and bank
+    reorder_workload("reorder_blocks64_per_kcycle", 1, SHAPE_SWAPS, 64, 32);
+
+    // W2, W3: every descriptor swapped inside blocks of 16, one and four buckets
+    reorder_workload("reorder_all_swapped_per_kcycle", 1, SHAPE_SWAPS, 16, 8);
+    reorder_workload("reorder_all_swapped_4buckets_per_kcycle", 4, SHAPE_SWAPS, 16, 8);
+
+    // W4: half the descriptors swapped, four buckets
+    reorder_workload("reorder_half_swapped_4buckets_per_kcycle", 4, SHAPE_SWAPS, 16, 4);
+
+    // W5, W6: blocks of 16 in random order, one and four buckets
+    reorder_workload("reorder_random16_per_kcycle", 1, SHAPE_SHUFFLE, 16, 0);
+    reorder_workload("reorder_random16_4buckets_per_kcycle", 4, SHAPE_SHUFFLE, 16, 0);
+
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_register(HOP_BANK0 + bank, REG_SKIPPED, 32'h0, $sformatf("bank %0d SKIPPED after the reordered workloads", bank));
+      expect_register(HOP_BANK0 + bank, REG_ACTIVE_WINDOWS, 32'h0, $sformatf("bank %0d ACTIVE_WINDOWS", bank));
+    end
+    gen_sets = 8;
+    gen_reorder = 1'b0;
+    gen_shape = SHAPE_THREE_SWAPS;
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     model.finish();
@@ -2580,6 +3053,9 @@ module rob_tb;
       "ring": test_ring();
       "statuses": test_statuses();
       "random": test_random();
+      "window_reach": test_window_reach();
+      "ring_abort": test_ring_abort();
+      "reorder_rate": test_reorder_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
