@@ -17,8 +17,7 @@ check_partition_lefs = $(CURDIR)/build/bank/pnr/rob_bank.lef $(CURDIR)/build/tag
 
 check_scan_args_bank = --chains 10
 check_scan_args_tagger = --chains 6
-check_scan_args_top = --chains 20 --partition rob_bank:20,30,40,50 --partition rob_tagger:60 \
-  $(addprefix --lef ,$(check_partition_lefs))
+check_scan_args_top = --chains 20 --partition rob_bank:20,30,40,50 --partition rob_tagger:60
 
 # Traces the chains of netlist $(1) into folder $(2) with options $(3), then
 # shifts a pattern through every chain in the simulator.
@@ -32,27 +31,60 @@ mkdir -p $(2) && { \
   [ $$status -eq 0 ] && tail -n 1 $(2)/shift.log | grep -q '^SCAN SHIFT PASS'; }
 endef
 
-# The checks read each layout as it stands. Its absolute path keeps make from
-# redoing synthesis and layout first, and a missing layout stops the check.
-# Chains are stitched at placement, and any later stage can be traced too.
-check_layout = $(CURDIR)/build/$(1)/pnr/$(2)
-CHECK_SCAN_STAGE ?= 2_place
+# The chains are stitched at placement, the top's again once its clock tree
+# stands, and the repair stages and the revision put buffers on them and take
+# buffers off, so the checks read the layout each level delivers: the
+# partitions' routed layout and the top's after its setup repair
+# (final_dir_LEVEL), and each level of the revision (eco_dir). The paths are
+# absolute, which keeps make from building any layout first: a missing final
+# layout stops the check, and nothing earlier stands in for it.
+check_final_dir_base = $(CURDIR)/$(final_dir_$(1))
+check_final_dir_eco = $(CURDIR)/$(call eco_dir,$(1))
+# The top's partitions as the revision delivers them, for their scan pins.
+check_partition_lefs_base = $(check_partition_lefs)
+check_partition_lefs_eco = $(foreach part,bank tagger,$(CURDIR)/$(call eco_dir,$(part))/rob_$(part).lef)
+# Target names of each revision's checks.
+check_name_base = $(1)-$(2)
+check_name_eco = $(1)-eco-$(2)
 
+# Scan rules of level $(1) in revision $(2): the netlist written from the
+# final database, the trace and shift of its chains (check-scan-LEVEL,
+# check-scan-eco-LEVEL), and the floorplan check's chain trace on the final
+# DEF (check-chains-LEVEL, check-chains-eco-LEVEL).
 define check_scan_level
-$(CHECKS_BUILD)/$(1)/$(CHECK_SCAN_STAGE).v: $(call check_layout,$(1),$(CHECK_SCAN_STAGE).odb) scripts/write_netlist.tcl
+$(CHECKS_BUILD)/scan/$(2)/$(1)/6_final.v: $(call check_final_dir_$(2),$(1))/6_final.odb scripts/write_netlist.tcl
 	@mkdir -p $$(dir $$@)
-	DATABASE=$$< NETLIST=$$@ $(PNR) -threads 1 -exit scripts/write_netlist.tcl > $(CHECKS_BUILD)/$(1)/netlist.log 2>&1 \
-	  || { cat $(CHECKS_BUILD)/$(1)/netlist.log; exit 1; }
+	DATABASE=$$< NETLIST=$$@ $(PNR) -threads 1 -exit scripts/write_netlist.tcl > $(CHECKS_BUILD)/scan/$(2)/$(1)/netlist.log 2>&1 \
+	  || { cat $(CHECKS_BUILD)/scan/$(2)/$(1)/netlist.log; exit 1; }
 
-.PHONY: check-scan-$(1)
-check-scan-$(1): $(CHECKS_BUILD)/$(1)/$(CHECK_SCAN_STAGE).v $(if $(filter top,$(1)),$(check_partition_lefs))
-	@$$(call check_scan_run,$$<,$(CHECKS_BUILD)/$(1)/scan,$$(check_scan_args_$(1)) --settings $(call check_layout,$(1),$(CHECK_SCAN_STAGE).settings))
+.PHONY: $(call check_name_$(2),check-scan,$(1)) $(call check_name_$(2),check-chains,$(1))
+$(call check_name_$(2),check-scan,$(1)): $(CHECKS_BUILD)/scan/$(2)/$(1)/6_final.v \
+  $(call check_final_dir_$(2),$(1))/6_final.settings $(if $(filter top,$(1)),$(check_partition_lefs_$(2)))
+	@echo "check-scan $(2) rob_$(1): netlist of $(call check_final_dir_$(2),$(1))/6_final.odb"
+	@$$(call check_scan_run,$$<,$(CHECKS_BUILD)/scan/$(2)/$(1)/shift,$$(check_scan_args_$(1)) \
+	  $(if $(filter top,$(1)),$(addprefix --lef ,$(check_partition_lefs_$(2)))) \
+	  --settings $(call check_final_dir_$(2),$(1))/6_final.settings)
+
+$(call check_name_$(2),check-chains,$(1)): $(call check_final_dir_$(2),$(1))/6_final.def \
+  $(call check_final_dir_$(2),$(1))/6_final.settings
+	@mkdir -p $(CHECKS_BUILD)/scan/$(2)/$(1)
+	@$(CHECKS_PYTHON) scripts/check_floorplan.py --level $(1) --chains-only --def $$< \
+	  --settings $(call check_final_dir_$(2),$(1))/6_final.settings > $(CHECKS_BUILD)/scan/$(2)/$(1)/chains.log; \
+	  status=$$$$?; grep -v '^PASS' $(CHECKS_BUILD)/scan/$(2)/$(1)/chains.log; [ $$$$status -eq 0 ]
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call check_scan_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call check_scan_level,$(level),base)))
+$(foreach level,$(LEVELS),$(eval $(call check_scan_level,$(level),eco)))
 
-.PHONY: check-scan check-scan-refuses
+.PHONY: check-scan check-scan-eco check-chains check-chains-eco check-scan-refuses
 check-scan: $(addprefix check-scan-,$(LEVELS))
+check-scan-eco: $(addprefix check-scan-eco-,$(LEVELS))
+check-chains: $(addprefix check-chains-,$(LEVELS))
+check-chains-eco: $(addprefix check-chains-eco-,$(LEVELS))
+
+# The floorplan check holds each placed layout to its targets; its chain part
+# is held again on the final layout, whose chains are the ones delivered.
+$(foreach level,$(LEVELS),$(eval check-floorplan-$(level): check-chains-$(level)))
 
 # A chain cut by a tie cell, a chain on both clocks, two chains that end on
 # each other's scan_out, and a chain whose clock gate stays shut in shift,
@@ -69,6 +101,20 @@ check-scan-refuses:
 	    cat $$log; exit 1; }; \
 	  echo "check-scan refuses tests/cases/check_scan_$$case.v: $$(grep -m 1 "$$says" $$log)"; \
 	done
+
+# The chain trace of a final layout must refuse a bank chain on both clocks,
+# and settings that record no chains.
+check_chains_cases = 'FAIL chain 0 on ring_clk alone' 'FAIL the settings record the stitched chains'
+
+.PHONY: check-chains-refuses
+check-chains-refuses:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@if $(CHECKS_PYTHON) scripts/check_floorplan.py --level bank --chains-only --def tests/cases/floorplan_bad.def \
+	  --settings tests/cases/floorplan_bad.settings > $(CHECKS_BUILD)/cases/chains.log 2>&1; then \
+	  echo "check-chains passed tests/cases/floorplan_bad.def"; exit 1; fi
+	@for says in $(check_chains_cases); do grep -q "^$$says" $(CHECKS_BUILD)/cases/chains.log \
+	  || { echo "check-chains failed tests/cases/floorplan_bad.def without '$$says'"; cat $(CHECKS_BUILD)/cases/chains.log; exit 1; }; done
+	@echo "check-chains refuses tests/cases/floorplan_bad.def:"; grep '^FAIL' $(CHECKS_BUILD)/cases/chains.log
 
 # CELL MIX
 # Each level's final layout is judged (the top's after its repair stage, whose
@@ -231,4 +277,4 @@ flat-timing-refuses: $(flat_inputs) $(flat_late).v
 # ALL OWN CHECKS
 .PHONY: checks checks-refuses
 checks: check-scan check-x-after-reset check-cells
-checks-refuses: check-scan-refuses check-x-refuses check-cells-refuses
+checks-refuses: check-scan-refuses check-chains-refuses check-x-refuses check-cells-refuses
