@@ -73,7 +73,7 @@ signoff-eco: eco
 	$(MAKE) --no-print-directory signoff-eco-rob_bank
 	$(MAKE) --no-print-directory signoff-eco-rob_tagger
 	$(MAKE) --no-print-directory signoff-eco-rob_top
-	$(MAKE) --no-print-directory check-eco check-partition-wiring-eco
+	$(MAKE) --no-print-directory check-eco check-partition-wiring-eco check-scan-eco check-chains-eco
 
 $(addprefix signoff-eco-rob_,$(LEVELS)): signoff-eco-rob_%:
 	$(SIGNOFF) run signoff/rob_$*_eco.toml -j $(SIGNOFF_CORES)
@@ -199,8 +199,8 @@ equiv-final:
 # CONTINUOUS INTEGRATION
 # Each step runs on its own, so that one failure does not hide the others. The partitions' flows run
 # side by side before the top's.
-CI_STEPS = lock-check signoff-function synth layout-partitions layout-top fix-top check-layout check-floorplan check-partition-wiring checks \
-  checks-refuses check-floorplan-refuses check-partition-wiring-refuses check-layout-refuses check-power-sources check-power-sources-refuses \
+CI_STEPS = lock-check signoff-function synth layout-partitions layout-top fix-top eco check-layout check-floorplan check-partition-wiring checks \
+  check-scan-eco check-chains-eco checks-refuses check-floorplan-refuses check-partition-wiring-refuses check-layout-refuses check-power-sources check-power-sources-refuses \
   check-eco-refuses check-revision-config check-revision-config-refuses flat-timing flat-timing-refuses early equiv-final
 
 .PHONY: ci ci-steps layout-partitions check-floorplan

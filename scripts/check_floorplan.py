@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Hold a placed or routed DEF and the flow's settings to the floorplan, wiring and scan targets."""
+"""Hold a placed or routed DEF and the flow's settings to the floorplan, wiring and scan targets.
+
+With --chains-only the scan chains alone are traced, from the connections of the DEF's nets, so that
+the chains of a level's final layout, restitched and repaired after placement, can be held to the
+chain targets without reading its wiring."""
 
 import argparse
 import bisect
@@ -135,7 +139,7 @@ def read_lef_vias(paths):
     return vias
 
 
-def read_def(path):
+def read_def(path, wiring=True):
     design = {"components": {}, "pins": {}, "supply_pins": [], "rows": [], "tracks": [], "nets": {},
               "shapes": [], "vias": {}, "units": 1000, "die": None}
     section = None
@@ -161,18 +165,22 @@ def read_def(path):
                     if text.startswith(name + " "):
                         section = name
                 continue
+            if not wiring and section in ("VIAS", "SPECIALNETS"):
+                if text.startswith("END " + section):
+                    section = None
+                continue
             if text.startswith("END " + section):
                 section = None
                 continue
             statement += " " + text
             if not text.endswith(";"):
                 continue
-            parse_statement(design, section, statement.strip())
+            parse_statement(design, section, statement.strip(), wiring)
             statement = ""
     return design
 
 
-def parse_statement(design, section, text):
+def parse_statement(design, section, text, wiring=True):
     if section == "COMPONENTS":
         match = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", text)
         if match:
@@ -201,7 +209,8 @@ def parse_statement(design, section, text):
         name = text.split()[1].replace("\\", "")
         body = text.split("+", 1)[0]
         design["nets"][name] = [(c.replace("\\", ""), p) for c, p in re.findall(r"\( (\S+) (\S+) \)", body)]
-        parse_routing(design, name, text, False)
+        if wiring:
+            parse_routing(design, name, text, False)
     elif section == "SPECIALNETS":
         parse_routing(design, text.split()[1], text, True)
 
@@ -682,16 +691,44 @@ def check_chains(report, design, level):
         last = flops[-1] if flops else ""
         report.check(not SYNC_FIRST_STAGE.search(last), f"chain {index} ends on {last or 'nothing'}, "
                      "not a synchronizer's first stage")
+    return chains
+
+
+def check_chain_record(report, design, settings, level, chains):
+    """The layout's record of the chains it stitched against the trace."""
+    recorded = {int(index): (clock, int(length)) for index, clock, length
+                in re.findall(r"\{(\d+) (\S+) (\d+)\}", settings.get("scan_chains", ""))}
+    report.check(bool(recorded), "the settings record the stitched chains")
+    for index, clock in sorted(chain_clocks(design, level).items()):
+        flops = chains[index][0]
+        report.check(recorded.get(index) == (clock, len(flops)),
+                     f"chain {index} as recorded ({recorded.get(index)} against {clock} {len(flops)})")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", help="the flow's settings; needed unless --chains-only")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--routed", action="store_true", help="a routed DEF: the wires are held to the rules too")
+    parser.add_argument("--chains-only", action="store_true",
+                        help="trace the scan chains alone (with --settings, against its record of them)")
     args = parser.parse_args()
+
+    if args.chains_only:
+        design = read_def(args.def_path, wiring=False)
+        report = Report()
+        chains = check_chains(report, design, args.level)
+        if args.settings:
+            check_chain_record(report, design, read_settings(args.settings), args.level, chains)
+        lengths = [len(chains[index][0]) for index in sorted(chains)]
+        print(f"{args.def_path}: {len(lengths)} chains hold {sum(lengths)} flops, "
+              f"{min(lengths)} to {max(lengths)} a chain ({' '.join(map(str, lengths))})")
+        print(f"{report.failures} failed")
+        return 1 if report.failures else 0
+    if not args.settings:
+        parser.error("--settings is needed unless --chains-only")
 
     sizes, pin_left = read_lef_sizes(args.lef)
     lef_vias = read_lef_vias(args.lef)
