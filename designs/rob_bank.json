@@ -45,7 +45,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload", "+test=reorder", "+test=backpressure", "+test=bank_hazards", "+test=full_table", "+test=tagger", "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=statuses", "+test=random +seed=1", "+test=window_reach", "+test=ring_abort", "+test=reorder_rate"]
+    "plusargs": ["+test=workload", "+test=reorder", "+test=backpressure", "+test=bank_hazards", "+test=full_table", "+test=tagger", "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=statuses", "+test=random +seed=1", "+test=window_reach"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rob_reference_pkg.sv",

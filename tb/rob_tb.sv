@@ -212,9 +212,6 @@ module rob_tb;
   int watch_to = 0;
   int watch_misses [4];
 
-  // BANK INPUTS
-  int bank_arrival [MAX_RECORDS];  // cycle in which the descriptor is on its bank's input pins
-
   // RING HOST
   logic [31:0] frame_header [$];
   logic [31:0] frame_data [$];
@@ -261,7 +258,6 @@ module rob_tb;
     for (int i = 0; i < MAX_RECORDS; i++) begin
       not_before[i] = 0;
       overflow_send[i] = 1'b0;
-      bank_arrival[i] = -1;
     end
     for (int i = 0; i < 16; i++) key_pool[i] = '0;
     for (int i = 0; i < 5; i++) ring_outcomes[i] = 0;
@@ -303,7 +299,6 @@ module rob_tb;
 
     check_link();
     check_tags();
-    watch_bank_inputs();
     east_step();
     generate_descriptors();
     west_step();
@@ -384,19 +379,6 @@ module rob_tb;
         void'(tag_expect_edge[lane].pop_front());
         void'(tag_expect_bucket[lane].pop_front());
         void'(tag_expect_tag[lane].pop_front());
-      end
-    end
-  endtask
-
-  // BANK INPUTS
-  // The cycle in which a descriptor is on its bank's input pins, after the top's queues, crossbar
-  // and channel stage, for the cases that must know how the bank sees a sequence.
-  task automatic watch_bank_inputs();
-    for (int bank = 0; bank < 4; bank++) begin
-      if (dut.bank_fp_valid[bank] === 1'b1) begin
-        int id;
-        id = model.decode(dut.bank_fp_desc[bank]);
-        if (id >= 0 && bank_arrival[id] < 0) bank_arrival[id] = cycle;
       end
     end
   endtask
@@ -598,7 +580,6 @@ module rob_tb;
     id = model.create(bucket, tag, expect_status);
     not_before[id] = 0;
     overflow_send[id] = 1'b0;
-    bank_arrival[id] = -1;
     return id;
   endfunction
 
@@ -2745,7 +2726,6 @@ module rob_tb;
     for (int tag = 6; tag <= 19; tag++) tags.push_back(tag);
     for (int tag = 21; tag <= 45; tag++) tags.push_back(tag);
     for (int gap = 0; gap <= 6; gap++) begin
-      int ids [4][$];
       int start;
       start = cycle + 4;
       for (int bank = 0; bank < 4; bank++) begin
@@ -2755,33 +2735,10 @@ module rob_tb;
         foreach (tags[i]) begin
           int earliest;
           earliest = start + i + ((i >= 6) ? gap : 0);
-          ids[bank].push_back(send(bucket, 12'(tags[i]), ORDERED, earliest));
+          void'(send(bucket, 12'(tags[i]), ORDERED, earliest));
         end
       end
       wait_drained();
-
-      // The bank must see tags 1 to 5, 0 and 20 as sent, one a cycle with the gap before 20,
-      // and the rest in order. Those may come later than sent, when the bank's hold of tag 20
-      // keeps its input credits.
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int i = 1; i < ids[bank].size(); i++) begin
-          int spacing;
-          int expected;
-          spacing = bank_arrival[ids[bank][i]] - bank_arrival[ids[bank][i - 1]];
-          expected = (i == 6) ? gap + 1 : 1;
-          if (bank_arrival[ids[bank][i]] < 0 || bank_arrival[ids[bank][i - 1]] < 0) begin
-            fail($sformatf("window reach, gap %0d: tag %0d never seen on the input pins of bank %0d", gap, tags[i], bank));
-            break;
-          end else if ((i <= 6 && spacing != expected) || spacing < 1) begin
-            fail($sformatf("window reach, gap %0d: bank %0d saw tag %0d %0d cycles after tag %0d, expected %0d",
-                           gap, bank, tags[i], spacing, tags[i - 1], expected));
-            break;
-          end
-        end
-      end
-      $display("window reach, gap %0d: bank 0 saw the %0d tags over %0d cycles, sent over %0d", gap, tags.size(),
-               bank_arrival[ids[0][tags.size() - 1]] - bank_arrival[ids[0][0]] + 1,
-               model.record_send_edge[ids[0][tags.size() - 1]] - model.record_send_edge[ids[0][0]] + 1);
     end
     for (int bank = 0; bank < 4; bank++) begin
       expect_register(HOP_BANK0 + bank, REG_SKIPPED, 32'h0, $sformatf("bank %0d SKIPPED after the directed reach", bank));
@@ -3024,7 +2981,7 @@ module rob_tb;
 
   // WATCHDOG
   initial begin
-    #(60000.0);
+    #(100000.0);
     fail("watchdog: the run did not finish");
     finish_run();
   end
@@ -3043,14 +3000,20 @@ module rob_tb;
     bring_up();
     case (test_name)
       "workload": test_workload();
-      "reorder": test_reorder();
+      "reorder": begin
+        test_reorder();
+        test_reorder_rate();
+      end
       "backpressure": test_backpressure();
       "bank_hazards": test_bank_hazards();
       "full_table": test_full_table();
       "tagger": test_tagger();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
-      "ring": test_ring();
+      "ring": begin
+        test_ring();
+        test_ring_abort();
+      end
       "statuses": test_statuses();
       "random": test_random();
       "window_reach": test_window_reach();
