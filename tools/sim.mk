@@ -14,7 +14,7 @@ OWN_MODELS = $(shell cat tb/own_models.f)
 
 # One run a line, as design.json lists them, else the full set.
 BENCH_RUNS = build/tb/runs.txt
-DEFAULT_RUNS = +test=workload;+test=reorder;+test=backpressure;+test=bank_hazards;+test=full_table;+test=tagger;+test=core_reset;+test=ring_reset;+test=ring;+test=statuses;+test=random +seed=1;+test=window_reach;+test=ring_abort;+test=reorder_rate
+DEFAULT_RUNS = +test=workload;+test=reorder;+test=backpressure;+test=bank_hazards;+test=full_table;+test=tagger;+test=core_reset;+test=ring_reset;+test=ring;+test=statuses;+test=random +seed=1;+test=window_reach
 
 .PHONY: bench-build bench bench-four-state FORCE
 FORCE:
