@@ -36,7 +36,7 @@ module rob_word_buffer #(
   logic [ENTRIES-1:0]      entry_valid;
   logic [6:0]              entry_word  [ENTRIES];
   logic [3:0]              entry_mask  [ENTRIES];
-  logic [3:0][11:0]        entry_value [ENTRIES];
+  logic [11:0]             entry_value [ENTRIES][4];
   logic [127:0]            word_valid;
   logic [POINTER_BITS-1:0] issue_pointer;
 
@@ -218,7 +218,7 @@ module rob_word_buffer #(
   logic [ENTRIES-1:0] next_valid;
   logic [6:0]         next_word  [ENTRIES];
   logic [3:0]         next_mask  [ENTRIES];
-  logic [3:0][11:0]   next_value [ENTRIES];
+  logic [11:0]        next_value [ENTRIES][4];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
