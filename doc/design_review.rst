@@ -151,10 +151,13 @@ Bench runs are runs of the top-level testbench, named by their plusargs.
      - The core has raised its acknowledge and holds the read data when a
        core reset clears both, while the ring's synchronizer already holds
        the acknowledge. The ring then returns cleared data with status OK.
-     - A core reset during an open access ends it with status ABORTED, never
-       stale data with OK.
+     - The core answers every request, in reset too, and keeps an answer
+       with its read data through a reset until the request falls. The
+       status follows the answer's ok bit: OK with the value read for an
+       access the core performed, ABORTED for one it did not.
      - fixed
-     - ``+test=ring`` (``rst_n`` swept across an open read)
+     - ``+test=ring`` (``rst_n`` swept across an open read, and a TIMEOUT
+       write across core resets of 4 to 25 cycles)
    * - R14
      - minor
      - A core-register access takes several ring cycles and ``ring_in`` has
@@ -409,9 +412,9 @@ finding repeats a P finding, its row names it.
        refusal case
    * - D3
      - minor
-     - The release rate on reordered traffic (3,574 a 1,000 cycles) has no
-       limit in the specification.
-     - Kept as a listed weakness with its cause, and the integration notes
-       give the rate to expect.
-     - listed
+     - The release rate on reordered traffic (2,768 to 3,574 a 1,000 cycles
+       by workload) falls short of four in and four out per cycle.
+     - Listed as a miss, with each workload's figure in the plan (section
+       Results), and the integration notes give the rate to expect.
+     - listed miss
      - ``+test=reorder``

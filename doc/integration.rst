@@ -38,14 +38,24 @@ extraction together.
 Release rate on reordered traffic
 ---------------------------------
 
-The specification sets no rate for traffic reordered inside buckets, and the
-block does not hold full rate on it. On the bench's reorder run (tags swapped
-inside buckets, up to 15 apart, on all four lanes at full load) it releases
-3,574 descriptors a 1,000 cycles against 4,000 for in-order traffic. Almost
-every reordered descriptor passes through a window, the drain falls behind on
-some windows, and arrivals 16 or more tags ahead of a lagging window's head
-wait for it. A traffic manager should plan for about 89% of full rate while
-most of a pipe's traffic is reordered, and for full rate on in-order traffic.
+The requirement of four descriptors in and four out per cycle holds for
+in-order traffic. With tags reordered inside buckets the block does not hold
+it, and this is a listed miss. On the bench's reordered workloads, every west
+lane sending one descriptor a cycle spread over the banks and no tag 16 or
+more ahead of the lowest of its bucket not yet sent, the block releases
+between 2,768 descriptors a 1,000 cycles (one bucket for each west lane and
+bank, every tag in a disjoint swap inside blocks of 16) and 3,574 (eight
+buckets for each west lane and bank, blocks of 16 shuffled by three random
+swaps), against 4,000 for in-order traffic. The plan, section Results, lists
+each workload. Swapped pairs (tags 1, 0, 3, 2 and so on) keep full rate.
+
+Almost every reordered descriptor passes through a window, and the drain
+falls behind on some windows. An arrival 16 or more tags ahead of a window's
+head whose slot is parked waits until the drain has released that run, and
+is then judged again. An arrival 1 to 15 tags ahead of the lowest tag of its
+bucket that has not yet reached the bank is never released AHEAD. A traffic
+manager should plan for about 69% of full rate while most of a pipe's
+traffic is reordered, and for full rate on in-order traffic.
 
 Supply feed points
 ------------------
@@ -99,14 +109,14 @@ drives its own tree, and the partitions' trees hang below the top's. The
 insertion delays (flow timing of the routed base layouts, each level alone;
 minimum, mean and maximum over its registers) are:
 
-=============== ======================= =======================
-Pin             SS (ps)                 FF (ps)
-=============== ======================= =======================
+================ ======================= =======================
+Pin              SS (ps)                 FF (ps)
+================ ======================= =======================
 top ``clk``      615.1 / 628.8 / 654.4   343.7 / 352.9 / 370.0
 top ``ring_clk`` 371.3 / 375.1 / 388.2   217.8 / 224.0 / 226.2
 bank ``clk``     303.7 / 317.9 / 333.0   164.0 / 178.8 / 198.4
 tagger ``clk``   189.7 / 195.7 / 213.1   107.1 / 112.0 / 127.9
-=============== ======================= =======================
+================ ======================= =======================
 
 Across the hierarchy (flat timing, every register of every level) ``clk``
 arrives between 574.4 and 654.4 ps at SS and between 333.4 and 386.1 ps at

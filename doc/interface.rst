@@ -196,6 +196,11 @@ from one, ``rst_n`` and ``ring_rst_n`` included. At the bank, ``rst_n`` and
 ``ring_rst_n`` are synchronous active-low inputs, driven by the top. The
 budgets of the partition ports are in the plan, section Port budgets.
 
+At a partition alone, cycle R starts at the edge at which its ``rst_n`` pin
+register samples ``rst_n`` high. In the top this is edge ``e+3`` of
+`Resets`_. The ring domain's cycle R follows the ``ring_rst_n`` pin register
+in the same way.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 8 8 10 48
@@ -292,7 +297,7 @@ top.
 Tagger
 ~~~~~~
 
-The same register rule and reset pins apply as at the bank.
+The same register rule, reset pins and cycle R apply as at the bank.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +410,8 @@ rules are:
 - While ``fp_link_up`` is low the sender holds every count at zero and sends
   nothing.
 
-These rules hold whether or not the sender is reset with the block. A
+A sender that is reset without the block gets no credit back for entries
+that are already free, so it must be reset together with the block's core. A
 descriptor sent in a cycle in which ``fp_link_up`` is low is ignored and not
 counted. A descriptor that finds its queue full (the sender broke the credit
 rule) is dropped and counted in OVERFLOW. No credit comes back for either.
@@ -459,7 +465,8 @@ Code Name      Meaning
                window, possibly after a skipped gap
 1    LATE      the tag is behind the reference (a tag already released or
                skipped included)
-2    AHEAD     the tag is 16 to 2047 ahead of the reference
+2    AHEAD     the tag is 16 to 2047 ahead of the reference, and no
+               descriptor is parked at the reference
 3    DUPLICATE the same tag is already parked in the bucket's window
 ==== ========= ================================================================
 
@@ -499,7 +506,12 @@ as advanced).
      - 0 to 15, slot taken
      - release at once, the parked one stays
      - DUPLICATE at once
-   * - either
+   * - window, head slot taken
+     - 16 to 2047
+     - wait while the drain releases the parked run and moves the head, then
+       judge again
+     - as judged again
+   * - no window, or head slot empty
      - 16 to 2047
      - release at once, reference unchanged
      - AHEAD at once
@@ -508,12 +520,17 @@ as advanced).
      - release at once, reference unchanged
      - LATE at once
 
-Only the drain releases from a window, so no release of a bucket overtakes a
-parked descriptor of that bucket. The drain works every cycle. Among the
-windows that are ready (the head slot is taken, or the timer has expired) it
-picks one in round-robin order. A window for which an arrival in the bank's
-pipeline is 16 or more tags ahead of its head is picked next (see the plan,
-section Bank pipeline).
+Only the drain releases from a window, so no ORDERED release of a bucket
+overtakes a parked descriptor of that bucket. An arrival 1 to 15 tags ahead of
+the lowest tag of its bucket that has not yet reached the bank is never
+released AHEAD. It parks, unless its tag is already parked (DUPLICATE) or has
+been skipped after a timeout (LATE).
+
+The drain works every cycle. Among the windows that are ready (the head slot
+is taken, or the timer has expired) it picks one in round-robin order. While
+the arrival under decision is 16 or more tags ahead of its window's head, the
+drain's next pick starts at that window (see the plan, section Bank
+pipeline).
 
 - If the head slot is taken, the parked descriptor is released ORDERED, the
   head advances by 1 and the timer restarts at 0. This needs an egress credit.
@@ -560,7 +577,8 @@ Between the top and each bank two credit links run in clk.
   credits for the top's eight-entry egress buffer of its lane. The top pulses
   ``enq_credit`` once for each release taken at the east port. After reset the
   bank holds no credit, and the eight initial credits reach the bank's
-  ``enq_credit`` pin in cycles R+3 to R+10.
+  ``enq_credit`` pin in cycles R+3 to R+10. The bank counts every
+  ``enq_credit`` pulse from cycle R on, and none during its reset.
 
 In the top every bus between a bank and the west or east strip, and every
 credit pulse, passes one register stage in the channel beside the bank. The
@@ -630,8 +648,8 @@ A node handles a request header as follows.
 
 - Hop not 0: the node passes the frame with hop decreased by 1.
 - Hop 0: the node takes both words and puts idle cycles in their place. It
-  performs the access in the core domain and later sends the response frame,
-  in two consecutive ring cycles, when its input is idle.
+  hands the access to the core domain and sends the response frame, in two
+  consecutive ring cycles, once the core has answered and its input is idle.
 
 Responses pass every node unchanged. A request with hop 6 or more leaves
 ``ring_out`` as a request with hop decreased by 6, for a node further along
@@ -648,14 +666,28 @@ Code   Name             Meaning
 ====== ================ =======================================================
 0      OK               the access was performed
 1      CORE_IN_RESET    the node's core was in reset, or not yet back from it,
-                        when the node raised the access. Nothing was performed.
+                        when the node would have raised the access. Nothing
+                        was performed.
 2      NO_REGISTER      unknown address, or a write to a read-only register
-3      ABORTED          a core reset came while the access was open
+3      ABORTED          a core reset came while the access was open. Nothing
+                        was performed.
 ====== ================ =======================================================
+
+An access is open from the node raising it until the core has performed it.
+One performed before a core reset is answered OK, a read with the value that
+it read. A write answered ABORTED leaves the register at its reset value.
 
 Every register, NODE_INFO included, sits in the core domain, so the status of
 an access follows the core's reset as above. A node whose core is in reset
-answers at once and never stalls the ring.
+answers CORE_IN_RESET, whatever the address. The node sees its core's reset
+through a synchronizer, so an access that it raises within three ring_clk
+cycles after the core's reset has begun may be answered ABORTED instead.
+
+A request's header on ``ring_in`` in ring_clk cycle ``c`` gives the response
+header on ``ring_out`` in cycle ``c+13`` and its data word in ``c+14``,
+whatever the hop. A request answered CORE_IN_RESET takes 10 cycles instead of
+13. Both counts hold with clk at its functional period, at which the core
+closes its side of the handshake within one ring_clk cycle.
 
 Register map
 ~~~~~~~~~~~~
@@ -725,8 +757,12 @@ If ``e`` is the first clk edge that samples ``rst_n`` high, cycle R starts at
 edge ``e+3``, and ``fp_link_up`` is high from edge ``e+4``. Entering reset
 takes the same number of edges. Because ``rst_n`` is asynchronous, ``e``
 may fall one edge later than the port change suggests, so a sender must
-follow ``fp_link_up`` and never count cycles from ``rst_n``. The ring domain
-follows ``ring_rst_n`` with the same depth in ring_clk.
+follow ``fp_link_up`` and never count cycles from ``rst_n``.
+
+At power-up both resets are held low together for at least five ring_clk
+cycles with both clocks running, because the ring reset reaches a node four
+ring_clk edges after its pin. After that either reset alone may be as short
+as one edge of its clock.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -742,8 +778,8 @@ Core reset alone
 - Afterwards every expected tag and every tag counter reads 0, every window is
   closed, every counter register is 0 and TIMEOUT is 1,024. Stale contents of
   the memories never show.
-- The ring goes on forwarding. An access to a core register answers
-  CORE_IN_RESET, or ABORTED if it was open when the reset came.
+- The ring goes on forwarding, and every access is answered as in
+  `Status`_ (CORE_IN_RESET, or ABORTED if it was open when the reset came).
 - A tag request in cycle R is answered with tag 0. A descriptor may be sent as
   soon as the sender holds a credit (see `Link-up and credits after reset`_).
 
@@ -757,9 +793,11 @@ Ring reset alone
 - An open access is dropped without a response, so the host must not wait for
   it. A write that was open may or may not have been performed.
 - Core traffic goes on undisturbed on every port.
-- A request sent in the first ring cycle after the ring reset ends is
-  answered. If the core is still closing the dropped access, the node waits
-  for it and then performs the new one.
+- The ring domain's cycle R follows ``ring_rst_n`` as cycle R follows
+  ``rst_n``, so a request sent from the fifth ring_clk cycle after the one in
+  which ``ring_rst_n`` rises is answered. One sent earlier may be ignored.
+  If the core is still closing the dropped access, the node waits for it and
+  then performs the new one.
 
 Both resets
 ~~~~~~~~~~~
@@ -808,7 +846,11 @@ address or resource, or state that their order is free.
        window and parks, and the drain releases it later (two cycles more
        than a cut-through when the bank is otherwise idle). An arrival that
        must be released at once (LATE, AHEAD, DUPLICATE, or in order with no
-       free window) waits one cycle.
+       free window) waits while the drain owns the output register or no
+       egress credit is free for it (the drain has priority), and is judged
+       again at each edge against the state as it then stands. With several
+       windows ready it can wait through a run of their releases, and a
+       DUPLICATE becomes LATE once its parked twin has left.
    * - Window write-back and cut-through on one macro
      - Both field writes are kept and both land. Their order of arrival at
        the memory is free. A lookup in the meantime sees both new values.
@@ -829,9 +871,10 @@ address or resource, or state that their order is free.
      - The new value applies from the next cycle. A timer already at or past
        it expires at once.
    * - Ring access during a core reset
-     - CORE_IN_RESET or ABORTED as in `Status`_, never OK with data from
-       before the reset. A write answered ABORTED leaves the register at its
-       reset value.
+     - CORE_IN_RESET or ABORTED as in `Status`_, never OK for an access that
+       the core did not perform. An access that the core performed before
+       the reset is answered OK, a read with the value that it read. A write
+       answered ABORTED leaves the register at its reset value.
    * - Two ring accesses back to back
      - The second request follows the first response. If the target is
        still closing the first handshake, it holds the second frame and

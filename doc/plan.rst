@@ -183,6 +183,11 @@ B2 holds its operand, and B1 and B0 stall behind it, in these cases:
 - It must release at once (LATE, AHEAD, DUPLICATE, or an in-order arrival
   with no window free while the drain owns the output) and the drain owns
   the output register or the bank holds no egress credit for it.
+- It is 16 or more tags ahead of its window's head while the head slot is
+  parked, taking the head as the drain leaves it at that edge. The drain
+  releases the parked run and moves the head, and the operand is judged
+  again. It parks once it falls inside the 16 slots, and leaves as AHEAD
+  only against a head whose slot is empty.
 - Its slot write would address the slot word that the drain reads at the same
   edge. This is the tag 16 above the drained one, and holding avoids a read
   of X and a map bit cleared and set at one edge.
@@ -210,10 +215,11 @@ write buffer is full, because the release may close a window and need an
 entry for its write-back. Window timers stop while the bank holds no egress
 credit.
 
-Drain focus. When the operand in B1 or B2 is 16 or more tags ahead of its
-window's head, the drain's round-robin pointer is loaded with that window, so
-the next pick serves it. Without this a lagging window is served once in many
-cycles and the in-order arrivals behind it hold B2 (see `Results`_).
+Drain focus. When the operand in B2 is 16 or more tags ahead of its window's
+head, the drain's round-robin pointer is loaded with that window, so the next
+pick starts there. Without this a lagging window is served once in many
+cycles and the in-order arrivals behind it hold B2 (see `Results`_). B1's
+operand is left out, because its hinted head is known too late in the cycle.
 
 Input credits. Every take from the input buffer returns exactly one credit.
 The eight start-up credits go out one a cycle, and a take that meets one of
@@ -587,11 +593,18 @@ pass or fail line.
 Run                     Covers
 ======================= ====================================================
 ``+test=workload``      every west lane one descriptor a cycle, spread evenly
-                        over the banks, ``enq_ready`` high. Reports
-                        descriptors_per_kcycle, tag_latency_cycles and
-                        cut_through_cycles
-``+test=reorder``       the same load with tags swapped inside buckets (up to
-                        15 apart). Reports reorder_descriptors_per_kcycle
+                        over the banks, eight buckets for each west lane and
+                        bank in turn, tags in order, ``enq_ready`` high.
+                        Reports descriptors_per_kcycle, tag_latency_cycles
+                        and cut_through_cycles
+``+test=reorder``       the same load and buckets, with each bucket's tags in
+                        blocks of 16 consecutive tags, each block shuffled by
+                        three random swaps, so every tag is at most 15 from
+                        its block's first. Reports
+                        reorder_descriptors_per_kcycle. Then tags 1, 0, 3, 2
+                        and so on, one bucket a bank (review case S4), and the
+                        six workloads of the table below, each for 2,000
+                        cycles after 300 of warm-up
 ``+test=backpressure``  one lane held for 200 cycles, and a lane held for five
                         timeout periods with a gap pending
 ``+test=bank_hazards``  one bucket every cycle, write-back and cut-through on
@@ -605,9 +618,15 @@ Run                     Covers
 ``+test=ring_reset``    ring reset alone in mid-traffic, first ring access
                         after it
 ``+test=ring``          every node's registers, core reset across an open
-                        access, two accesses back to back
+                        access, two accesses back to back, ring latency, a
+                        TIMEOUT write across core resets of 4 to 25 cycles
+                        (the write is performed exactly when answered OK)
 ``+test=statuses``      LATE, AHEAD and DUPLICATE, timeout skip, timer restart
 ``+test=random``        random mix of all traffic with random ``enq_ready``
+``+test=window_reach``  tags 1 to 5, 0, 20, 6 to 19 and 21 to 45 of one bucket
+                        back to back into each bank, and a load of disjoint
+                        swaps up to 15 apart. Nothing may leave AHEAD or be
+                        skipped
 ======================= ====================================================
 
 Results
@@ -619,21 +638,45 @@ Figure                            Limit               Measured                  
 descriptors_per_kcycle            at least 3,960      4,000                       ``+test=workload``
 tag_latency_cycles                at most 8           2                           ``+test=workload``
 cut_through_cycles                at most 10 (idle)   8 idle, 10 worst under load ``+test=workload``
-reorder_descriptors_per_kcycle    none set            3,574                       ``+test=reorder``
+reordered, lowest of the shapes   at least 3,960      2,768 (listed miss)         ``+test=reorder``
 ================================= =================== =========================== =====================
 
-Reordered traffic is a listed miss. About 94% of reordered descriptors go
-through a window, so the drain carries almost every release and falls behind
-on some windows. In-order arrivals then land 17 to 25 tags ahead of a lagging
-window's head, which the distance rule calls AHEAD, and B2 holds because the
-drain owns the output. Drain focus, which points the drain at the window of
-an operand held 16 or more tags ahead, raised the run from 3,088 to 3,574
-(``runs/reorder.rst``). Full rate needs a window reach of 24 to 32
-tags, which means more slot memory per window, and we leave it open.
+The requirement of four descriptors in and four out per cycle with the lanes
+evenly loaded holds for in-order traffic. With tags reordered inside buckets
+it is a listed miss. Every workload below loads every west lane with one
+descriptor a cycle, rotating over the banks, with ``enq_ready`` high. No tag
+is ever 16 or more ahead of the lowest one of its bucket not yet sent, and
+every descriptor leaves ORDERED.
 
-The same cause leaves a weakness. An in-order descriptor 16 or more tags
-ahead of a lagging head is released AHEAD whenever the drain does not own the
-output, although it is in order for its bucket. No run has shown it.
+=============================================== ======================================== ==========
+Figure                                          Buckets and reordering                   Measured
+=============================================== ======================================== ==========
+reorder_descriptors_per_kcycle                  eight a lane and bank, blocks of 16           3,574
+                                                shuffled by three random swaps
+(swapped pairs, S4)                             one a bank, tags 1, 0, 3, 2 and so on    at least
+                                                                                             3,960
+reorder_blocks64_per_kcycle                     one a lane and bank, blocks of 64 with        2,978
+                                                32 disjoint swaps of 1 to 15 positions
+reorder_all_swapped_per_kcycle                  one a lane and bank, blocks of 16 with        2,768
+                                                8 disjoint swaps (every tag swapped)
+reorder_all_swapped_4buckets_per_kcycle         four a lane and bank, the same blocks         2,869
+reorder_half_swapped_4buckets_per_kcycle        four a lane and bank, blocks of 16 with       3,299
+                                                4 disjoint swaps
+reorder_random16_per_kcycle                     one a lane and bank, blocks of 16 in          2,780
+                                                random order
+reorder_random16_4buckets_per_kcycle            four a lane and bank, the same blocks         2,856
+=============================================== ======================================== ==========
+
+Reordered traffic is a listed miss. Almost every reordered descriptor goes
+through a window, so the drain carries almost every release and falls behind
+on some windows. An arrival 16 or more tags ahead of a window's head whose
+slot is parked then holds B2 until the drain has released that run, and the
+arrivals behind it wait. An arrival 1 to 15 tags ahead of the lowest tag of
+its bucket that has not yet reached the bank is never released AHEAD. Drain
+focus, which points the drain at the window of an operand 16 or more tags
+ahead, raised the run from 3,088 to 3,574 (``runs/reorder.rst``). A longer
+window reach (24 to 32 tags, so more slot memory for each window) would let
+these arrivals park instead of waiting, and we leave it open.
 
 Mutants
 ~~~~~~~
@@ -721,6 +764,8 @@ The models leave out the following, so these parts rest on the bench.
   write buffer never fills), the round-robin pointer, the counters, the ring
   and tag wrap. It uses a span of 2 slots in a tag space of 8, against 16 and
   4,096 on chip.
+- Both models release an arrival 16 or more tags ahead of its window's head
+  as AHEAD at once, and leave out B2's wait against a parked head.
 - No model property checks the reordered throughput (review case S4), the
   forced timeout's latency or the timer pause (R7).
 

@@ -63,13 +63,19 @@ flat_port_timing    rob_top     fix          +6.1       0         +5.6      -   
 flat_port_timing    rob_bank    eco          +9.5       0         +12.3     -          0          7,720.5
 flat_port_timing    rob_tagger  eco          +13.8      0         +12.3     -          0          3,058.8
 flat_port_timing    rob_top     eco          +6.0       0         +4.6      -          0          9,918.1
+window_reach        rob_bank    6_final      +19.8      0         +17.5     0          0          7,826.9
+window_reach        rob_tagger  6_final      +19.4      0         +17.2     0          0          3,041.5
+window_reach        rob_top     fix          +11.2      0         +12.7     -          0          9,781.2
+window_reach        rob_bank    sign-off     +14.4      0         +17.2     -          0          7,826.9
+window_reach        rob_tagger  sign-off     +27.0      0         +17.3     -          0          3,041.5
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
 reorder.rst, layout_close.rst, signoff_first.rst, layout_final.rst,
 signoff_final.rst, fix_top.rst, eco_revision.rst, signoff_revisions.rst,
 ir_top.rst, supply_pattern.rst, signoff_pattern.rst, partition_wiring.rst, signoff_closure.rst,
-revision_limits.rst, signoff_one_commit.rst, flat_port_timing.rst, signoff_release.rst.
+revision_limits.rst, signoff_one_commit.rst, flat_port_timing.rst, signoff_release.rst,
+window_reach.rst.
 The layout_ci row is the CI build of commit bb4531e, from which the repair
 stages start. Revision rows give hold with 10 ps of uncertainty. The
 flat_port_timing rows are the repair stage's own timing with the ports'

@@ -1,21 +1,29 @@
 name,figure,value
 rob_bank,bench_cut_through_cycles,10
 rob_bank,bench_descriptors_per_kcycle,4000
+rob_bank,bench_reorder_all_swapped_4buckets_per_kcycle,2869
+rob_bank,bench_reorder_all_swapped_per_kcycle,2768
+rob_bank,bench_reorder_blocks64_per_kcycle,2978
 rob_bank,bench_reorder_descriptors_per_kcycle,3574
+rob_bank,bench_reorder_half_swapped_4buckets_per_kcycle,3299
+rob_bank,bench_reorder_random16_4buckets_per_kcycle,2856
+rob_bank,bench_reorder_random16_per_kcycle,2780
+rob_bank,bench_ring_latency_core_in_reset_cycles,10
+rob_bank,bench_ring_latency_performed_cycles,13
 rob_bank,bench_tag_latency_cycles,2
-rob_bank,cell_area_um2,7719.34
-rob_bank,core_area_um2,18517.8
-rob_bank,die_area_um2,19559.1
+rob_bank,cell_area_um2,7826.88
+rob_bank,core_area_um2,18643.7
+rob_bank,die_area_um2,19687
 rob_bank,excepted_endpoints,248
 rob_bank,exceptions,10
-rob_bank,hold_slack_ns,0.017008
+rob_bank,hold_slack_ns,0.017244
 rob_bank,max_delays_ns,0.851
 rob_bank,period_ns,0.851
-rob_bank,power_mw,110.432
-rob_bank,setup_slack_ns,0.004905
-rob_bank,synth_cells,45602
+rob_bank,power_mw,109.819
+rob_bank,setup_slack_ns,0.014411
+rob_bank,synth_cells,46445
 rob_bank,timed_endpoints,29866
-rob_bank,wire_length_um,471245
+rob_bank,wire_length_um,483516
 rob_bank_eco,bench_cut_through_cycles,10
 rob_bank_eco,bench_descriptors_per_kcycle,4000
 rob_bank_eco,bench_reorder_descriptors_per_kcycle,3574
@@ -36,21 +44,29 @@ rob_bank_eco,timed_endpoints,29866
 rob_bank_eco,wire_length_um,471251
 rob_tagger,bench_cut_through_cycles,10
 rob_tagger,bench_descriptors_per_kcycle,4000
+rob_tagger,bench_reorder_all_swapped_4buckets_per_kcycle,2869
+rob_tagger,bench_reorder_all_swapped_per_kcycle,2768
+rob_tagger,bench_reorder_blocks64_per_kcycle,2978
 rob_tagger,bench_reorder_descriptors_per_kcycle,3574
+rob_tagger,bench_reorder_half_swapped_4buckets_per_kcycle,3299
+rob_tagger,bench_reorder_random16_4buckets_per_kcycle,2856
+rob_tagger,bench_reorder_random16_per_kcycle,2780
+rob_tagger,bench_ring_latency_core_in_reset_cycles,10
+rob_tagger,bench_ring_latency_performed_cycles,13
 rob_tagger,bench_tag_latency_cycles,2
-rob_tagger,cell_area_um2,3048.23
+rob_tagger,cell_area_um2,3041.5
 rob_tagger,core_area_um2,8241.32
 rob_tagger,die_area_um2,8946.75
 rob_tagger,excepted_endpoints,184
 rob_tagger,exceptions,10
-rob_tagger,hold_slack_ns,0.017247
+rob_tagger,hold_slack_ns,0.017315
 rob_tagger,max_delays_ns,0.851
 rob_tagger,period_ns,0.851
-rob_tagger,power_mw,86.3323
-rob_tagger,setup_slack_ns,0.019688
-rob_tagger,synth_cells,15716
+rob_tagger,power_mw,86.3775
+rob_tagger,setup_slack_ns,0.026996
+rob_tagger,synth_cells,15755
 rob_tagger,timed_endpoints,16034
-rob_tagger,wire_length_um,114036
+rob_tagger,wire_length_um,113206
 rob_tagger_eco,bench_cut_through_cycles,10
 rob_tagger_eco,bench_descriptors_per_kcycle,4000
 rob_tagger_eco,bench_reorder_descriptors_per_kcycle,3574
