@@ -29,7 +29,8 @@ endef
 # folder $(3), under SDC $(4), with the partition views of folder name $(5)
 # and variables $(6) for the repair.
 define eco_stage
-$(2)/5_route.md5: $(3)/6_final.odb $(4) FORCE
+$(2)/5_route.md5: $(3)/6_final.odb $(4) FORCE $(if $(filter top,$(1)),$(foreach part,$(PNR_PARTITIONS),build/$(part)/$(5)/rob_$(part).lef \
+  $(foreach corner,$(PNR_CORNERS),build/$(part)/$(5)/rob_$(part).$(corner).lib)))
 	$$(call pnr_stamp,$$@,$(pnr_later) tools/eco_hooks.tcl flow/eco.tcl flow/$(1)/setup.tcl $(4) $(3)/6_final.odb \
 	  $(3)/6_final.settings $(if $(filter top,$(1)),$(foreach part,$(PNR_PARTITIONS),build/$(part)/$(5)/rob_$(part).lef \
 	  $(foreach corner,$(PNR_CORNERS),build/$(part)/$(5)/rob_$(part).$(corner).lib))))
