@@ -68,6 +68,7 @@ window_reach        rob_tagger  6_final      +19.4      0         +17.2     0   
 window_reach        rob_top     fix          +11.2      0         +12.7     -          0          9,781.2
 window_reach        rob_bank    sign-off     +14.4      0         +17.2     -          0          7,826.9
 window_reach        rob_tagger  sign-off     +27.0      0         +17.3     -          0          3,041.5
+window_reach        tagger ECO  sign-off     +25.6      0         +12.5     -          0          3,069.6
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,

@@ -69,22 +69,30 @@ rob_tagger,timed_endpoints,16034
 rob_tagger,wire_length_um,113206
 rob_tagger_eco,bench_cut_through_cycles,10
 rob_tagger_eco,bench_descriptors_per_kcycle,4000
+rob_tagger_eco,bench_reorder_all_swapped_4buckets_per_kcycle,2869
+rob_tagger_eco,bench_reorder_all_swapped_per_kcycle,2768
+rob_tagger_eco,bench_reorder_blocks64_per_kcycle,2978
 rob_tagger_eco,bench_reorder_descriptors_per_kcycle,3574
+rob_tagger_eco,bench_reorder_half_swapped_4buckets_per_kcycle,3299
+rob_tagger_eco,bench_reorder_random16_4buckets_per_kcycle,2856
+rob_tagger_eco,bench_reorder_random16_per_kcycle,2780
+rob_tagger_eco,bench_ring_latency_core_in_reset_cycles,10
+rob_tagger_eco,bench_ring_latency_performed_cycles,13
 rob_tagger_eco,bench_tag_latency_cycles,2
-rob_tagger_eco,cell_area_um2,3058.84
+rob_tagger_eco,cell_area_um2,3069.59
 rob_tagger_eco,core_area_um2,8241.32
 rob_tagger_eco,die_area_um2,8946.75
-rob_tagger_eco,eco_changed_pct,1.10922
+rob_tagger_eco,eco_changed_pct,2.98847
 rob_tagger_eco,excepted_endpoints,184
 rob_tagger_eco,exceptions,10
-rob_tagger_eco,hold_slack_ns,0.012205
+rob_tagger_eco,hold_slack_ns,0.012524
 rob_tagger_eco,max_delays_ns,0.851
 rob_tagger_eco,period_ns,0.851
-rob_tagger_eco,power_mw,86.3454
-rob_tagger_eco,setup_slack_ns,0.019242
-rob_tagger_eco,synth_cells,15716
+rob_tagger_eco,power_mw,86.4023
+rob_tagger_eco,setup_slack_ns,0.0256
+rob_tagger_eco,synth_cells,15755
 rob_tagger_eco,timed_endpoints,16034
-rob_tagger_eco,wire_length_um,114208
+rob_tagger_eco,wire_length_um,113616
 rob_top,bench_cut_through_cycles,10
 rob_top,bench_descriptors_per_kcycle,4000
 rob_top,bench_reorder_descriptors_per_kcycle,3574

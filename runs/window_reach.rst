@@ -135,8 +135,21 @@ Left open
 
 - rob_bank: the rtl check (above), otherwise every check passed (setup
   +14.4 ps, hold +17.2 ps, the record of runs/signoff.csv).
-- rob_bank_eco, rob_tagger_eco, rob_top and rob_top_eco have not been run on
-  this RTL.
+- rob_tagger_eco printed SIGNOFF PASS (29 passed, setup +25.6 ps, hold
+  +12.5 ps with 10 ps of uncertainty). rob_bank_eco failed the revision's
+  transition limit on one clock buffer ahead of the register files, before
+  its rtl check had run::
+
+      FAIL  electrical   11 of 13 items passed, 1640 s
+              fail slew/func/SS: 1 pins over; worst macro_clock_buffer_6/Y 0.1075 ns (at most 0.09)
+
+  The revision's repair does not touch the clock tree, so that buffer keeps
+  the base layout's 107.5 ps. That run was stopped when the session ended.
+- rob_top and rob_top_eco have not been run on this RTL. The top's own
+  checks on this build pass (flat timing, the cell mix, scan on the final
+  layouts of both revisions, the floorplan, layout and wiring checks and
+  their refusal cases), and its bench, coverage and mutants passed
+  (``make signoff-function-rob_top``, 5 passed).
 - The tagger's mutant run leaves two ring-node survivors: ``core_ok`` stuck
   at 1 (the tagger has no writable register, and a read answered OK after a
   reset returns the value that the last read left) and
