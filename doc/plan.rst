@@ -717,7 +717,7 @@ Protocol models
 
 Ordering across the windows and the credit links is the main job of the
 block, so it is model-checked in Murphi. ``make model`` runs four checks at
-two threads in about 395 s. It is not part of CI.
+two threads in about 520 s, compilation included. It is not part of CI.
 
 - ``model/messages.m`` follows descriptors through tagger, queues, windows
   and egress, with their credits, at two buckets, two lanes, queue and egress
@@ -729,13 +729,20 @@ two threads in about 395 s. It is not part of CI.
   by cycle at two buckets in one word, two slots a window, eight tags, a
   timeout of 2 and two input and two egress credits.
 
+In both models B2 holds an arrival 16 or more tags (two in the models) ahead
+of its window's head while the head slot is parked, as the RTL does. The
+pipeline model tests the slot after the head instead when the drain moves
+the head at the same edge. Both assert that no AHEAD release is made while the
+next tag of its bucket is parked. With the hold taken out, this assertion
+fails in ``messages.m`` and in the two-window pipeline check.
+
 =================================== =========== ============ ========
 Check                               Windows     States       Time
 =================================== =========== ============ ========
-``messages.m``                      1           2,917,731    58 s
-``messages.m``                      2           4,513,880    140 s
-``bank_pipeline.m``                 2           4,335,616    153 s
-``bank_pipeline.m`` (one egress     1           1,803,574    25 s
+``messages.m``                      1           2,917,731    68 s
+``messages.m``                      2           4,513,880    189 s
+``bank_pipeline.m``                 2           4,335,565    200 s
+``bank_pipeline.m`` (one egress     1           1,803,574    27 s
 credit)
 =================================== =========== ============ ========
 
@@ -764,8 +771,13 @@ The models leave out the following, so these parts rest on the bench.
   write buffer never fills), the round-robin pointer, the counters, the ring
   and tag wrap. It uses a span of 2 slots in a tag space of 8, against 16 and
   4,096 on chip.
-- Both models release an arrival 16 or more tags ahead of its window's head
-  as AHEAD at once, and leave out B2's wait against a parked head.
+- B2's hold is checked for order, deadlock and draining, but not for its
+  length. The pipeline model's drain picks freely and leaves out the drain
+  focus, and ``messages.m`` moves a head only in a step of its own, so it has
+  no case in which the head advances at the decision.
+- The one-window pipeline check reaches the same states with and without the
+  hold, because the drain takes the only egress credit first. Only the
+  two-window check tells the two rules apart.
 - No model property checks the reordered throughput (review case S4), the
   forced timeout's latency or the timer pause (R7).
 

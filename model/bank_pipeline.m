@@ -364,6 +364,9 @@ procedure edge(arrive: boolean; arrive_desc: Desc; pop: boolean;
           outcome := RELEASE;
           status := DUPLICATE;
         end;
+      elsif has_mine & d < HALF & window[mine].map[ref % SPAN] then
+        -- ahead of a parked head, wait for the drain to move it
+        outcome := HOLD;
       elsif has_mine | d >= SPAN then
         outcome := RELEASE;
         status := (d < HALF ? AHEAD : LATE);
@@ -421,6 +424,8 @@ procedure edge(arrive: boolean; arrive_desc: Desc; pop: boolean;
           assert b2_desc.seq < passed[b] "LATE release of a tag not yet passed";
         case AHEAD:
           assert b2_desc.seq >= passed[b] + SPAN "AHEAD release inside the span";
+          assert !exists c: Copy do place[b][passed[b]][c] = PARKED end
+            "AHEAD release past a parked head";
         case DUPLICATE:
           assert other_parked "DUPLICATE release with no parked copy";
         endswitch;

@@ -134,6 +134,7 @@ begin
     assert d.seq < p "LATE release of a tag not yet passed";
   case AHEAD:
     assert d.seq >= p + SPAN "AHEAD release inside the window span";
+    assert !parked_copy(d.bucket, p) "AHEAD release past a parked head";
   case DUPLICATE:
     assert d.seq >= p & d.seq < p + SPAN "DUPLICATE release outside the span";
     assert exists c: Copy do c != d.copy & place[d.bucket][d.seq][c] = PARKED end
@@ -192,6 +193,9 @@ begin
         return (egress_credits > 0 ? RELEASE_DUPLICATE : HOLD);
       end;
       return PARK;
+    end;
+    if d < HALF & window[mine].map[window[mine].head % SPAN] then
+      return HOLD;
     end;
   else
     d := distance(operand.tag, expected[b]);
