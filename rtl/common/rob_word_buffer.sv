@@ -262,11 +262,26 @@ module rob_word_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_word[e] <= next_word[e];
-      entry_mask[e] <= next_mask[e];
-      entry_value[e] <= next_value[e];
+  // Each entry's word, mask and fields are plain registers of their own
+  // generate scope, one packed vector each, so that every reader of the RTL
+  // names them alike (register arrays can be read as memories).
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic [6:0]  word_q;
+    logic [3:0]  mask_q;
+    logic [47:0] value_q;                         // field f in bits 12*f +: 12
+
+    always_ff @(posedge clk) begin
+      word_q <= next_word[e];
+      mask_q <= next_mask[e];
+      for (int f = 0; f < 4; f++) begin
+        value_q[f*12 +: 12] <= next_value[e][f];
+      end
+    end
+
+    assign entry_word[e] = word_q;
+    assign entry_mask[e] = mask_q;
+    for (genvar f = 0; f < 4; f++) begin : g_field
+      assign entry_value[e][f] = value_q[f*12 +: 12];
     end
   end
 
