@@ -383,8 +383,21 @@ proc attach_macro_clocks {detached {stage parent}} {
 
     # The buffer and its net must be named apart: a netlist or SPEF reader
     # that meets one name for both takes the net's nodes for the buffer's pins.
+    # A level may set macro_clock_min_drive: a buffer copy of a weaker drive
+    # takes that drive, in the same flavour.
+    set master [$source getMaster]
+    if {[info exists ::macro_clock_min_drive]
+        && [regexp {^BUFx([0-9]+)f?_(.*)$} [$master getName] -> drive suffix]
+        && $drive < $::macro_clock_min_drive} {
+      set stronger [[ord::get_db] findMaster "BUFx${::macro_clock_min_drive}_$suffix"]
+      if {$stronger eq "NULL" || $stronger eq ""} {
+        error "no BUFx${::macro_clock_min_drive}_$suffix for the macro clock of [$inst getName]"
+      }
+      set master $stronger
+    }
+
     incr copies
-    set copy [odb::dbInst_create $block [$source getMaster] "macro_clock_buffer_$copies"]
+    set copy [odb::dbInst_create $block $master "macro_clock_buffer_$copies"]
     [$copy findITerm A] connect [[$source findITerm A] getNet]
     set net [odb::dbNet_create $block "macro_clock_$copies"]
     $net setSigType CLOCK
@@ -401,7 +414,7 @@ proc attach_macro_clocks {detached {stage parent}} {
     }
     $copy setLocation $place_x $y
     $copy setPlacementStatus PLACED
-    puts "clock: [$inst getName] on [$net getName], a copy of [$source getName] ([[$source getMaster] getName])"
+    puts "clock: [$inst getName] on [$net getName], a copy of [$source getName] ([[$source getMaster] getName]) as [$master getName]"
   }
   global_connect
   return $copies

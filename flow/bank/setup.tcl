@@ -2,7 +2,7 @@ set design rob_bank
 
 # FLOORPLAN
 set utilization 0.58
-set growth 0.22                         ;# tree, hold and timing repair and taps, share of the netlist cell area
+set growth 0.18                         ;# tree, hold and timing repair and taps, share of the netlist cell area
 set core_margin_x 1.296                 ;# 24 sites, a whole number of M5 pitches
 set core_margin_y 2.16                  ;# 8 rows, on the macro grid
 set macro_step_x 0.432                  ;# sites and M5 tracks
@@ -33,3 +33,9 @@ set max_chain_length 1000
 set clock_max_skew 60
 set hold_margin 15                      ;# 5 ps more uncertainty later, 10 ps for routing and flat timing
 set slew_margin 25                      ;# percent of 120 ps, for a later 90 ps limit on data nets
+# A macro clock buffer is a copy of the tree's buffer above its nearest leaf;
+# a BUFx8 copy drove one register file's two clock pins at 107.5 ps at SS
+# in sign-off, over the revision's 90 ps transition limit, which the
+# revision's repair may not mend on the clock tree. The weaker copies take
+# BUFx12, the drive of most others.
+set macro_clock_min_drive 12
