@@ -77,6 +77,14 @@ set revision [expr {[info exists ::env(ECO_REVISION)] && $::env(ECO_REVISION)}]
 if {$revision} {
   lappend frozen_moves -match_cell_footprint
 }
+
+# Registers keep their size in the revision. A scan flop of a larger drive
+# shares the footprint of the smaller one but not its width: on the top, three
+# SDFHx1 taken to SDFHx4 by the setup repair were legalized up to 8.2 rows
+# away, over the revision's limit of two.
+if {$revision} {
+  set_dont_touch [all_registers -cells]
+}
 # A level may give its revision a hold margin of its own (eco_revision_hold_margin).
 if {$revision && [info exists ::eco_revision_hold_margin]} {
   set eco_hold_margin $::eco_revision_hold_margin
@@ -113,6 +121,37 @@ proc hold_from_partition {pin} {
   return [string match rob_* [get_property $cell name]]
 }
 
+# A level may name output ports whose setup flat timing reads worse than
+# this stage, with the difference, in eco_flat_setup_offsets {PATTERN PS
+# ...}. A delay cell whose worst late path ends at such a port is judged by
+# that much less setup slack.
+proc flat_setup_offset {pin} {
+  if {![info exists ::eco_flat_setup_offsets]} {
+    return 0
+  }
+  set paths [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 0
+  }
+  set end [get_property [lindex $paths 0] endpoint]
+  if {![get_property $end is_port]} {
+    return 0
+  }
+  foreach {pattern offset} $::eco_flat_setup_offsets {
+    if {[string match $pattern [get_full_name $end]]} {
+      return $offset
+    }
+  }
+  return 0
+}
+
+set largest_offset 0
+if {[info exists ::eco_flat_setup_offsets]} {
+  foreach {pattern offset} $::eco_flat_setup_offsets {
+    set largest_offset [expr {max($largest_offset, $offset)}]
+  }
+}
+
 set trimmed 0
 if {!$revision} {
   set names {}
@@ -123,7 +162,11 @@ if {!$revision} {
   }
   foreach name $names {
     set pin [get_pins $name/Y]
-    if {[get_property $pin slack_max] >= $eco_setup_margin} {
+    set setup [get_property $pin slack_max]
+    if {$setup >= $eco_setup_margin + $largest_offset} {
+      continue
+    }
+    if {$setup - [flat_setup_offset $pin] >= $eco_setup_margin} {
       continue
     }
     set allowance 0
@@ -303,6 +346,41 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# In the revision, a resized cell that legalization took more than two rows
+# away gets its first master and place back, and the cells around it stay.
+# A resized buffer of the top went 3 rows.
+if {$revision} {
+  set reverted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      continue
+    }
+    lassign [dict get $start $name] master x0 y0
+    lassign [$inst getLocation] x y
+    if {max(abs($x - $x0), abs($y - $y0)) > 2 * [dbu $row_height]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x0 $y0
+      lappend reverted $inst
+      puts "eco: $name back to $master at its place"
+    }
+  }
+  if {[llength $reverted]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $reverted $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement -max_displacement 1
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
+}
 
 # CHANGES
 # Nets on a new, resized or moved cell lose their wires and are routed

@@ -46,14 +46,14 @@ set eco_revision_swaps 1                 ;# the revision's hold repair took setu
 set eco_swap_margin 30                   ;# sign-off read the fp_* inputs 15 ps worse than the flow (its reference register 21 ps later)
 set eco_revision_hold_margin 4          ;# sign-off reads the fp_* inputs' hold within 1 ps of the repair stage; 8 ps cost them their setup
 set eco_partition_hold_allowance 35     ;# flat timing reads hold of paths from a partition 30 to 35 ps worse
+# Flat timing read setup on tag_rsp_bucket[2] at -18.5 ps where the repair
+# stage read +15.1 ps: the top's own reference register shares 35 ps of
+# clock path with the tagger's clock pin, which the flat reference, a bank
+# register, does not.
+set eco_flat_setup_offsets {tag_rsp_* 35}
 set slew_margin 25                      ;# percent of 120 ps, for a later 90 ps limit on data nets
-# The tagger launches the tag_rsp_* outputs straight to the ports from
-# registers clocked about 80 ps before the banks' at FF. Flat timing, whose
-# ports' reference is a register near the mean over the whole hierarchy,
-# read hold at -3.7 ps on tag_rsp_bucket[43] (-8.2 ps with the revision's
-# 10 ps uncertainty), where the top's own sign-off, through the tagger's
-# view, read +56 ps. The base repair puts a delay cell of about 18 ps at FF
-# ahead of the output buffer of each one with setup slack to spare.
-set port_delay_outputs {tag_rsp_bucket* tag_rsp_tag* tag_rsp_valid*}
-set port_delay_cell HB1xp67_ASAP7_75t_R
-set port_delay_min_slack 40             ;# ps of setup slack a port needs to take the cell
+# The base repair can put a delay cell ahead of the output buffer of each
+# port in port_delay_outputs (with port_delay_cell and port_delay_min_slack).
+# It is off: with the cells on the tag_rsp_* outputs, flat timing read their
+# hold at +47 ps or more at FF and their setup at -23 ps at SS, since the
+# tagger's response registers are no longer clocked ahead of the banks'.
