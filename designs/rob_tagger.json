@@ -45,7 +45,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_tagger",
-    "plusargs": ["+test=workload", "+test=reorder", "+test=backpressure", "+test=bank_hazards", "+test=full_table", "+test=tagger", "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=statuses", "+test=random +seed=1", "+test=window_reach"]
+    "plusargs": ["+test=workload", "+test=reorder", "+test=backpressure", "+test=bank_hazards", "+test=full_table", "+test=tagger +requests_bit19", "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=statuses", "+test=random +seed=1", "+test=window_reach"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rob_reference_pkg.sv",

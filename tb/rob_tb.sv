@@ -2194,9 +2194,27 @@ module rob_tb;
     north_mode[3] = 3;
     north_percent[3] = 50;
     wait_cycles(TAG_RANGE + 120);
+
+    // The same through field 0 of a word in the other counter macro, at random gaps, so
+    // that most requests take the count from the write buffer rather than the response
+    // register
+    north_fixed_key[0] = model.key_for_bucket(10'h1fc, {$urandom, $urandom, $urandom, $urandom});
+    north_percent[0] = 50;
+    wait_cycles(2 * TAG_RANGE + 240);
     stop_traffic();
     wait_cycles(10);
     check_tagger_counters();
+
+    // REQUESTS[0] past bit 19 (+requests_bit19), lane 0 alone
+    if ($test$plusargs("requests_bit19")) begin
+      north_mode[0] = 1;
+      north_percent[0] = 100;
+      wait_cycles((1 << 19) + 64 - model.requests[0]);
+      stop_traffic();
+      wait_cycles(10);
+      if (model.requests[0] < (1 << 19)) fail($sformatf("tagger REQUESTS[0] run ended at %0d requests", model.requests[0]));
+      check_tagger_counters();
+    end
   endtask
 
   task automatic test_core_reset();
@@ -2807,6 +2825,20 @@ module rob_tb;
     endcase
   endfunction
 
+  // A core reset of length clk cycles, start cycles after a header put on ring_in now
+  // reaches the node at ring position hop.
+  task automatic reset_after_header(int hop, int start, int length);
+    // The header goes onto ring_in at this ring tick and reaches the node's ring input hop
+    // ring cycles later.
+    @(ring_tick);
+    repeat (hop - 1) @(ring_tick);
+    @(posedge ring_clk);
+    repeat (start) @(tick);
+    #(0.1) rst_n = 1'b0;
+    repeat (length) @(tick);
+    #(0.1) rst_n = 1'b1;
+  endtask
+
   task automatic abort_case(int bank, int start, int length, output string mark);
     int hop;
     int status;
@@ -2818,17 +2850,7 @@ module rob_tb;
     mark = "x";
     fork
       ring_access(hop, 1'b1, REG_TIMEOUT, 32'd5000, status, echo, answered);
-      begin
-        // The header goes onto ring_in at this ring tick and reaches the bank's ring input hop
-        // ring cycles later.
-        @(ring_tick);
-        repeat (hop - 1) @(ring_tick);
-        @(posedge ring_clk);
-        repeat (start) @(tick);
-        #(0.1) rst_n = 1'b0;
-        repeat (length) @(tick);
-        #(0.1) rst_n = 1'b1;
-      end
+      reset_after_header(hop, start, length);
     join
     wait_link_ready();
     ring_read(hop, REG_TIMEOUT, read_status, value);
@@ -2854,6 +2876,27 @@ module rob_tb;
     end else begin
       fail($sformatf("ring abort: bank %0d write of 5000 with a core reset %0d clk cycles after the header for %0d cycles: answered %s, TIMEOUT reads %0d",
                      bank, start, length, ring_status_name(status), value));
+    end
+  endtask
+
+  // The tagger's registers are read-only, so its answer to a read is judged by its status:
+  // ABORTED, or CORE_IN_RESET, never OK.
+  task automatic tagger_abort_case(int start, int length);
+    int status;
+    logic [31:0] value;
+    bit answered;
+    fork
+      ring_access(HOP_TAGGER, 1'b0, REG_REQUESTS, 32'h0, status, value, answered);
+      reset_after_header(HOP_TAGGER, start, length);
+    join
+    wait_link_ready();
+    if (!answered) begin
+      fail($sformatf("ring abort: tagger read with a core reset at %0d for %0d cycles was not answered", start, length));
+    end else if (status == RING_ABORTED || status == RING_CORE_IN_RESET) begin
+      abort_outcomes[status]++;
+    end else begin
+      fail($sformatf("ring abort: tagger REQUESTS[0] read with a core reset %0d clk cycles after the header for %0d cycles answered %s",
+                     start, length, ring_status_name(status)));
     end
   endtask
 
@@ -2883,6 +2926,15 @@ module rob_tb;
     for (int bank = 1; bank < 4; bank++) begin
       abort_case(bank, 10, 13, mark);
       abort_case(bank, 24, 20, mark);
+    end
+
+    // Tagger reads whose request reaches the core inside the reset, which starts after the
+    // node has raised it (bank 0 answers ABORTED from start 22 on at length 13 and more)
+    foreach (starts[i]) begin
+      if (starts[i] >= 24) begin
+        tagger_abort_case(starts[i], 22);
+        tagger_abort_case(starts[i], 60);
+      end
     end
     $display("ring abort: ABORTED %0d, OK %0d, CORE_IN_RESET %0d", abort_outcomes[RING_ABORTED],
              abort_outcomes[RING_OK], abort_outcomes[RING_CORE_IN_RESET]);
@@ -2982,6 +3034,7 @@ module rob_tb;
   // WATCHDOG
   initial begin
     #(100000.0);
+    if ($test$plusargs("requests_bit19")) #(500000.0);
     fail("watchdog: the run did not finish");
     finish_run();
   end
