@@ -60,7 +60,7 @@ signoff: layout fix-top
 	$(MAKE) --no-print-directory signoff-rob_bank
 	$(MAKE) --no-print-directory signoff-rob_tagger
 	$(MAKE) --no-print-directory signoff-rob_top
-	$(MAKE) --no-print-directory checks check-floorplan check-layout check-partition-wiring flat-timing
+	$(MAKE) --no-print-directory checks check-floorplan check-layout check-partition-wiring flat-timing check-handoff-sdc
 
 $(addprefix signoff-rob_,$(LEVELS)): signoff-rob_%:
 	$(SIGNOFF) run signoff/rob_$*.toml -j $(SIGNOFF_CORES)
@@ -73,7 +73,7 @@ signoff-eco: eco
 	$(MAKE) --no-print-directory signoff-eco-rob_bank
 	$(MAKE) --no-print-directory signoff-eco-rob_tagger
 	$(MAKE) --no-print-directory signoff-eco-rob_top
-	$(MAKE) --no-print-directory check-eco check-partition-wiring-eco check-scan-eco check-chains-eco
+	$(MAKE) --no-print-directory check-eco check-partition-wiring-eco check-scan-eco check-chains-eco check-handoff-sdc-eco
 
 $(addprefix signoff-eco-rob_,$(LEVELS)): signoff-eco-rob_%:
 	$(SIGNOFF) run signoff/rob_$*_eco.toml -j $(SIGNOFF_CORES)
@@ -201,7 +201,8 @@ equiv-final:
 # side by side before the top's.
 CI_STEPS = lock-check signoff-function synth layout-partitions layout-top fix-top eco check-layout check-floorplan check-partition-wiring checks \
   check-scan-eco check-chains-eco checks-refuses check-floorplan-refuses check-partition-wiring-refuses check-layout-refuses check-power-sources check-power-sources-refuses \
-  check-eco-refuses check-revision-config check-revision-config-refuses flat-timing flat-timing-refuses early equiv-final
+  check-eco-refuses check-revision-config check-revision-config-refuses flat-timing flat-timing-refuses check-handoff-sdc \
+  check-handoff-sdc-refuses early equiv-final
 
 .PHONY: ci ci-steps layout-partitions check-floorplan
 ci-steps:
