@@ -13,21 +13,41 @@ Hand-off views
 ``make handoff`` writes the base views and ``make handoff-eco`` the ECO
 views, each level in its own folder of ``build/handoff/REVISION/``.
 
-=============== ==================================================================
-View            Contents
-=============== ==================================================================
-``.gds``        routed layout, the partitions' GDS merged into the top's
-``.lef``        abstract. A partition's keeps every third M6 track open for the
-                top and closes its M6 supply wires but for the pin pieces;
-                the top's closes every layer it uses but for its pins
-``.ss.lib``     timing view at SS, FF and TT, each written in a session with
-``.ff.lib``     its corner alone, from the functional SDC without port drivers
+================== ==================================================================
+View               Contents
+================== ==================================================================
+``.gds``           routed layout, the partitions' GDS merged into the top's
+``.lef``           abstract. A partition's keeps every third M6 track open for the
+                   top and closes its M6 supply wires but for the pin pieces;
+                   the top's closes every layer it uses but for its pins
+``.ss.lib``        timing view at SS, FF and TT, each written in a session with
+``.ff.lib``        its corner alone, from the functional SDC without port drivers
 ``.tt.lib``
-``.v``          netlist of the routed layout, with scan cells and chains
-``.spef``       extraction of the routed layout
-``.func.sdc``   constraints of each mode. The ECO revision's files end with the
-``.shift.sdc``  next stepping's two rules
-=============== ==================================================================
+``.v``             netlist of the routed layout, with scan cells and chains
+``.spef``          extraction of the routed layout
+``.func.sdc``      constraints of each mode, standing alone (below), resolved at
+``.shift.sdc``     SS. The ECO revision's files end with the next stepping's two
+                   rules
+``.MODE.ss.sdc``   the same resolved at SS, FF and TT, one file for each corner
+``.MODE.ff.sdc``
+``.MODE.tt.sdc``
+================== ==================================================================
+
+The project's own constraints count each port budget from the register
+whose clock arrival is nearest the mean clock arrival of the level, which a
+helper of the sign-off set-up finds when the file is read. The hand-off SDC
+names that register instead: ``flow/handoff_sdc.tcl`` reads the project's
+SDC on the level's final layout, in the timer and extraction that sign-off
+uses and one corner at a time, and writes each reference out as
+``-reference_pin`` of that register's clock pin, with the mean and the
+register in the file's header. The register differs from corner to corner,
+so each corner has a file; ``rob_LEVEL.MODE.sdc`` is the SS one. Such a
+file sources nothing. ``make check-handoff-sdc`` (``check-handoff-sdc-eco``)
+reads each one in a session that refuses ``source`` and requires every
+port's worst setup and hold slack to be within 0.01 ps of the project's
+constraints, and ``make check-handoff-sdc-refuses`` shows it failing on the
+project's own file, on budgets counted from the clock edge and on a
+reference register that the layout lacks.
 
 The top's views are written on the partitions' views of the same revision,
 so a chip that times the top by its Liberty view times paths inside the
@@ -186,12 +206,13 @@ Furthest move (two rows)             -                  1 row (bank)
 
 Flat timing (``make flat-timing``, ``REVISION=eco`` for the revision) reads
 every level's netlist and extraction together, and fails on negative setup
-or hold as on skew. Its thinnest ends are port paths: the ``enq_*`` outputs
-(setup +1.3 ps at SS in the revision, hold +1.2 ps at FF in the base) and
-``tag_rsp_bucket[43]`` (hold +3.7 ps at FF in the revision). The tagger
-launches the ``tag_rsp_*`` outputs from registers clocked about 80 ps before
-the banks', so each has a delay cell at the top ahead of its output buffer
-(``runs/flat_port_timing.rst``). A flat port slack depends on which register
+or hold as on skew. Its thinnest ends are port paths: setup on the
+``tag_rsp_*`` outputs (+3.7 ps at SS in both revisions) and hold at FF
+(+14.3 ps in the base, +12.0 ps in the revision). The top's own timing reads
+those outputs' setup about 35 ps better than flat timing, because its
+reference register shares that much clock path with the tagger's clock pin,
+so the base repair takes hold cells off them by that allowance
+(``runs/rtl_check.rst``). A flat port slack depends on which register
 near the mean becomes the reference, through the clock pessimism that it
 shares with the launching register: two layouts a few cells apart moved
 ``enq_valid[3]`` by 38 ps so. A chip that times the block flat should take

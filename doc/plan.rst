@@ -990,13 +990,16 @@ top         none         height from the bank row and the strips, width
 Taps, clock tree, hold and timing repair add area after the floorplan, so
 the outline also counts an allowance for them, as a share of the synthesized
 cell area, and the routed partition lands near its target. We measured the
-shares on the 64-window partitions sized without it:
+shares on the 64-window partitions sized without it, and the bank's again
+on the build with the write buffer's entries in plain registers
+(runs/rtl_check.rst):
 
 =========== ============ ============ ============ ========== ===========
 Level       Synthesized  Routed cells Taps (um2)   Growth     Allowance
             (um2)        (um2)
 =========== ============ ============ ============ ========== ===========
 bank        6,498.4      7,848.2      80.0         22.0%      22%
+bank (new)  6,525.2      7,695.8      80.0         17.9%      18%
 tagger      2,535.8      2,971.0      42.3         18.8%      19%
 =========== ============ ============ ============ ========== ===========
 

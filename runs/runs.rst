@@ -69,6 +69,12 @@ window_reach        rob_top     fix          +11.2      0         +12.7     -   
 window_reach        rob_bank    sign-off     +14.4      0         +17.2     -          0          7,826.9
 window_reach        rob_tagger  sign-off     +27.0      0         +17.3     -          0          3,041.5
 window_reach        tagger ECO  sign-off     +25.6      0         +12.5     -          0          3,069.6
+rtl_check           rob_bank    6_final      +5.4       0         +17.2     0          0          7,695.8
+rtl_check           rob_tagger  6_final      +9.3       0         +16.9     0          0          3,128.7
+rtl_check           rob_top     fix          +11.9      0         +3.0      -          0          9,965.7
+rtl_check           rob_bank    sign-off     +18.1      0         +17.1     -          0          7,695.8
+rtl_check           rob_tagger  sign-off     +19.6      0         +16.6     -          0          3,128.7
+rtl_check           tagger ECO  sign-off     +19.6      0         +13.0     -          0          3,133.6
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
@@ -76,7 +82,7 @@ reorder.rst, layout_close.rst, signoff_first.rst, layout_final.rst,
 signoff_final.rst, fix_top.rst, eco_revision.rst, signoff_revisions.rst,
 ir_top.rst, supply_pattern.rst, signoff_pattern.rst, partition_wiring.rst, signoff_closure.rst,
 revision_limits.rst, signoff_one_commit.rst, flat_port_timing.rst, signoff_release.rst,
-window_reach.rst.
+window_reach.rst, rtl_check.rst.
 The layout_ci row is the CI build of commit bb4531e, from which the repair
 stages start. Revision rows give hold with 10 ps of uncertainty. The
 flat_port_timing rows are the repair stage's own timing with the ports'

@@ -11,19 +11,19 @@ rob_bank,bench_reorder_random16_per_kcycle,2780
 rob_bank,bench_ring_latency_core_in_reset_cycles,10
 rob_bank,bench_ring_latency_performed_cycles,13
 rob_bank,bench_tag_latency_cycles,2
-rob_bank,cell_area_um2,7826.88
-rob_bank,core_area_um2,18643.7
-rob_bank,die_area_um2,19687
+rob_bank,cell_area_um2,7695.79
+rob_bank,core_area_um2,18139.9
+rob_bank,die_area_um2,19175.6
 rob_bank,excepted_endpoints,248
 rob_bank,exceptions,10
-rob_bank,hold_slack_ns,0.017244
+rob_bank,hold_slack_ns,0.017114
 rob_bank,max_delays_ns,0.851
 rob_bank,period_ns,0.851
-rob_bank,power_mw,109.819
-rob_bank,setup_slack_ns,0.014411
-rob_bank,synth_cells,46445
+rob_bank,power_mw,109.986
+rob_bank,setup_slack_ns,0.018129
+rob_bank,synth_cells,45865
 rob_bank,timed_endpoints,29866
-rob_bank,wire_length_um,483516
+rob_bank,wire_length_um,468207
 rob_bank_eco,bench_cut_through_cycles,10
 rob_bank_eco,bench_descriptors_per_kcycle,4000
 rob_bank_eco,bench_reorder_descriptors_per_kcycle,3574
@@ -54,19 +54,19 @@ rob_tagger,bench_reorder_random16_per_kcycle,2780
 rob_tagger,bench_ring_latency_core_in_reset_cycles,10
 rob_tagger,bench_ring_latency_performed_cycles,13
 rob_tagger,bench_tag_latency_cycles,2
-rob_tagger,cell_area_um2,3041.5
+rob_tagger,cell_area_um2,3128.72
 rob_tagger,core_area_um2,8241.32
 rob_tagger,die_area_um2,8946.75
 rob_tagger,excepted_endpoints,184
 rob_tagger,exceptions,10
-rob_tagger,hold_slack_ns,0.017315
+rob_tagger,hold_slack_ns,0.016609
 rob_tagger,max_delays_ns,0.851
 rob_tagger,period_ns,0.851
-rob_tagger,power_mw,86.3775
-rob_tagger,setup_slack_ns,0.026996
+rob_tagger,power_mw,87.0239
+rob_tagger,setup_slack_ns,0.019588
 rob_tagger,synth_cells,15755
 rob_tagger,timed_endpoints,16034
-rob_tagger,wire_length_um,113206
+rob_tagger,wire_length_um,113163
 rob_tagger_eco,bench_cut_through_cycles,10
 rob_tagger_eco,bench_descriptors_per_kcycle,4000
 rob_tagger_eco,bench_reorder_all_swapped_4buckets_per_kcycle,2869
@@ -79,20 +79,20 @@ rob_tagger_eco,bench_reorder_random16_per_kcycle,2780
 rob_tagger_eco,bench_ring_latency_core_in_reset_cycles,10
 rob_tagger_eco,bench_ring_latency_performed_cycles,13
 rob_tagger_eco,bench_tag_latency_cycles,2
-rob_tagger_eco,cell_area_um2,3069.59
+rob_tagger_eco,cell_area_um2,3133.59
 rob_tagger_eco,core_area_um2,8241.32
 rob_tagger_eco,die_area_um2,8946.75
-rob_tagger_eco,eco_changed_pct,2.98847
+rob_tagger_eco,eco_changed_pct,0.483005
 rob_tagger_eco,excepted_endpoints,184
 rob_tagger_eco,exceptions,10
-rob_tagger_eco,hold_slack_ns,0.012524
+rob_tagger_eco,hold_slack_ns,0.013001
 rob_tagger_eco,max_delays_ns,0.851
 rob_tagger_eco,period_ns,0.851
-rob_tagger_eco,power_mw,86.4023
-rob_tagger_eco,setup_slack_ns,0.0256
+rob_tagger_eco,power_mw,87.0249
+rob_tagger_eco,setup_slack_ns,0.019582
 rob_tagger_eco,synth_cells,15755
 rob_tagger_eco,timed_endpoints,16034
-rob_tagger_eco,wire_length_um,113616
+rob_tagger_eco,wire_length_um,113225
 rob_top,bench_cut_through_cycles,10
 rob_top,bench_descriptors_per_kcycle,4000
 rob_top,bench_reorder_descriptors_per_kcycle,3574
