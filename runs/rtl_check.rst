@@ -140,8 +140,9 @@ but two buffers of gated clock trees see more than the revision's 90 ps::
 rob_top failed the electrical check on two leaf buffers of one gated tree,
 driven by one BUFx12 over six BUFx12f leaves. Its lock, design, bench,
 coverage, mutants, equiv, rtl, gatesim, placement, lvs, parasitics, slack,
-corners, crossings and drc passed; ir, grid, routing, sdc, levels and the rest
-had not ended when the session closed, so the run gives no verdict::
+corners, crossings, drc, sdc, clocks, exceptions and grid passed; ir,
+routing, levels and the rest had not ended when the session closed, so the
+run gives no verdict. rob_bank_eco's coverage, power and rtl passed too::
 
     FAIL  electrical   11 of 13 items passed, 4570 s
             fail slew/func/SS: 2 pins over; worst clkbuf_leaf_3__15892_/A 0.1298 ns (at most 0.12), clkbuf_leaf_4__15892_/A 0.1247 ns (at most 0.12)
