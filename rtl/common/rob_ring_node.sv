@@ -270,7 +270,8 @@ module rob_ring_node (
   // it, is acknowledged with the ok bit clear, so the ring reports it as aborted
   // and the register file never sees it. A request that reaches the core only
   // after the reset is performed and answered ok. An answer given before the
-  // reset stands, with its read data, until the request falls.
+  // reset stands, with its read data, until the request falls, also after the
+  // reset has ended: once acknowledged, a request is never answered again.
   assign capture = core_ready && request_sync && !acknowledge && !access_valid;
 
   always_ff @(posedge clk) begin
@@ -295,7 +296,7 @@ module rob_ring_node (
         acknowledge <= 1'b1;
         core_ok <= 1'b1;
         core_error <= access_error;
-      end else if (!core_ready) begin
+      end else if (!core_ready && !acknowledge) begin
         acknowledge <= 1'b1;
         core_ok <= 1'b0;
         core_error <= 1'b0;
