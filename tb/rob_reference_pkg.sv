@@ -9,7 +9,7 @@ package rob_reference_pkg;
   localparam int QUEUE_DEPTH = 8;
   localparam int EGRESS_DEPTH = 8;
   localparam int TIMEOUT_DEFAULT = 1024;
-  localparam int MAX_RECORDS = 65536;
+  localparam int MAX_RECORDS = 131072;
   localparam int HISTORY = 8192;          // cycles of egress history kept per lane
 
   // LATENCIES

@@ -168,12 +168,13 @@ module rob_tb;
   localparam int SHAPE_THREE_SWAPS = 0;
   localparam int SHAPE_SWAPS = 1;
   localparam int SHAPE_SHUFFLE = 2;
+  localparam int SHAPE_FALLING = 3;
   bit gen_on [4];
   int gen_sets = 8;
   int gen_salt = 0;
   int gen_macro = -1;               // expected-tag macro of every bucket, or -1 for both
   bit gen_reorder = 1'b0;
-  int gen_shape = SHAPE_THREE_SWAPS; // reordered blocks: SHAPE_THREE_SWAPS, SHAPE_SWAPS or SHAPE_SHUFFLE
+  int gen_shape = SHAPE_THREE_SWAPS; // reordered blocks: SHAPE_THREE_SWAPS, SHAPE_SWAPS, SHAPE_SHUFFLE or SHAPE_FALLING
   int gen_block = 16;              // tags in a block of SHAPE_SWAPS or SHAPE_SHUFFLE
   int gen_swaps = 8;               // disjoint swaps in a block of SHAPE_SWAPS
   int gen_run = 1;                 // descriptors of one bucket in a row before the next bucket
@@ -545,6 +546,14 @@ module rob_tb;
     gen_next[bucket] = gen_next[bucket] + 12'(gen_block);
   endfunction
 
+  // Blocks of gen_block tags in falling order: 15, 14, ..., 0, then 31, ..., 16 for blocks of 16.
+  function automatic void falling_block(logic [11:0] bucket);
+    for (int position = 0; position < gen_block; position++) begin
+      reorder_block[bucket].push_back(int'(gen_next[bucket]) + gen_block - 1 - position);
+    end
+    gen_next[bucket] = gen_next[bucket] + 12'(gen_block);
+  endfunction
+
   // Tags come in order, or in blocks of sixteen with three random swaps, so that every
   // arrival stays within fifteen of the head. The other shapes keep to the same reach.
   function automatic logic [11:0] gen_tag(logic [11:0] bucket);
@@ -556,6 +565,7 @@ module rob_tb;
     end
     if (reorder_block[bucket].size() == 0 && gen_shape == SHAPE_SWAPS) swap_block(bucket);
     if (reorder_block[bucket].size() == 0 && gen_shape == SHAPE_SHUFFLE) shuffle_block(bucket);
+    if (reorder_block[bucket].size() == 0 && gen_shape == SHAPE_FALLING) falling_block(bucket);
     if (reorder_block[bucket].size() == 0) begin
       int order [16];
       for (int i = 0; i < 16; i++) order[i] = i;
@@ -2900,6 +2910,54 @@ module rob_tb;
     end
   endtask
 
+  // A read that the core performed before a core reset is answered OK with the value read,
+  // whatever the reset's length. For each start, a long reset shows whether the core had
+  // answered the read before the reset began (OK). Where it had at this start and at the one
+  // two cycles earlier, resets of 1 and 2 cycles at this start must be answered OK with the
+  // same value. The earlier start leaves room for the phase between clk and ring_clk, which
+  // moves the core's answer by a cycle from one access to the next.
+  task automatic read_reset_case(int hop, logic [31:0] info, int start, int length, output int status);
+    logic [31:0] value;
+    bit answered;
+    fork
+      ring_access(hop, 1'b0, REG_NODE_INFO, 32'h0, status, value, answered);
+      reset_after_header(hop, start, length);
+    join
+    wait_link_ready();
+    if (!answered) begin
+      fail($sformatf("ring abort: hop %0d NODE_INFO read with a core reset at %0d for %0d cycles was not answered", hop, start, length));
+      status = -1;
+    end else if (status == RING_OK && value !== info) begin
+      fail($sformatf("ring abort: hop %0d NODE_INFO read with a core reset at %0d for %0d cycles answered OK with %h, expected %h",
+                     hop, start, length, value, info));
+    end
+  endtask
+
+  task automatic read_reset_sweep(int hop, logic [31:0] info, int first, int last);
+    int long_status;
+    int short_status;
+    bit earlier_ok;
+    string row;
+    earlier_ok = 1'b0;
+    for (int start = first; start <= last; start += 2) begin
+      read_reset_case(hop, info, start, 40, long_status);
+      row = $sformatf("%0d", long_status);
+      if (long_status == RING_OK && earlier_ok) begin
+        cover_hit("ring abort: read performed before a core reset");
+        for (int length = 1; length <= 2; length++) begin
+          read_reset_case(hop, info, start, length, short_status);
+          row = {row, $sformatf(" %0d", short_status)};
+          if (short_status != RING_OK) begin
+            fail($sformatf("ring abort: hop %0d NODE_INFO read performed before a core reset at %0d (OK with a reset of 40 cycles) answered %s with a reset of %0d",
+                           hop, start, ring_status_name(short_status), length));
+          end
+        end
+      end
+      $display("ring abort read hop %0d, start %2d, statuses at lengths 40, 1, 2: %s", hop, start, row);
+      earlier_ok = (long_status == RING_OK);
+    end
+  endtask
+
   task automatic test_ring_abort();
     int starts [$];
     int lengths [$];
@@ -2936,6 +2994,10 @@ module rob_tb;
         tagger_abort_case(starts[i], 60);
       end
     end
+    // Reads of NODE_INFO that the core performs before a core reset of any length
+    cover_expect("ring abort: read performed before a core reset");
+    read_reset_sweep(HOP_BANK0, NODE_INFO_BANK, 33, 67);
+    read_reset_sweep(HOP_TAGGER, NODE_INFO_TAGGER, 33, 67);
     $display("ring abort: ABORTED %0d, OK %0d, CORE_IN_RESET %0d", abort_outcomes[RING_ABORTED],
              abort_outcomes[RING_OK], abort_outcomes[RING_CORE_IN_RESET]);
     for (int bank = 0; bank < 4; bank++) set_timeout(bank, TIMEOUT_DEFAULT);
@@ -2983,6 +3045,10 @@ module rob_tb;
     // W5, W6: blocks of 16 in random order, one and four buckets
     reorder_workload("reorder_random16_per_kcycle", 1, SHAPE_SHUFFLE, 16, 0);
     reorder_workload("reorder_random16_4buckets_per_kcycle", 4, SHAPE_SHUFFLE, 16, 0);
+
+    // W7, W8: blocks of 16 in falling order, one and four buckets
+    reorder_workload("reorder_falling16_per_kcycle", 1, SHAPE_FALLING, 16, 0);
+    reorder_workload("reorder_falling16_4buckets_per_kcycle", 4, SHAPE_FALLING, 16, 0);
 
     for (int bank = 0; bank < 4; bank++) begin
       expect_register(HOP_BANK0 + bank, REG_SKIPPED, 32'h0, $sformatf("bank %0d SKIPPED after the reordered workloads", bank));
