@@ -412,8 +412,9 @@ finding repeats a P finding, its row names it.
        refusal case
    * - D3
      - minor
-     - The release rate on reordered traffic (2,768 to 3,574 a 1,000 cycles
-       by workload) falls short of four in and four out per cycle.
+     - The release rate on reordered traffic (2,111 to 3,574 a 1,000 cycles
+       on the measured workloads) falls short of four in and four out per
+       cycle.
      - Listed as a miss, with each workload's figure in the plan (section
        Results), and the integration notes give the rate to expect.
      - listed miss

@@ -63,19 +63,24 @@ in-order traffic. With tags reordered inside buckets the block does not hold
 it, and this is a listed miss. On the bench's reordered workloads, every west
 lane sending one descriptor a cycle spread over the banks and no tag 16 or
 more ahead of the lowest of its bucket not yet sent, the block releases
-between 2,768 descriptors a 1,000 cycles (one bucket for each west lane and
-bank, every tag in a disjoint swap inside blocks of 16) and 3,574 (eight
-buckets for each west lane and bank, blocks of 16 shuffled by three random
-swaps), against 4,000 for in-order traffic. The plan, section Results, lists
-each workload. Swapped pairs (tags 1, 0, 3, 2 and so on) keep full rate.
+between 2,111 descriptors a 1,000 cycles (one bucket for each west lane and
+bank, blocks of 16 in falling order) and 3,574 (eight buckets for each west
+lane and bank, blocks of 16 shuffled by three random swaps), against 4,000
+for in-order traffic. The plan, section Results, lists each workload. These
+figures hold for the measured workloads only: other orders within the same
+reach can go lower, and no figure is derived that holds for every such order.
+Swapped pairs (tags 1, 0, 3, 2 and so on) keep full rate.
 
 Almost every reordered descriptor passes through a window, and the drain
 falls behind on some windows. An arrival 16 or more tags ahead of a window's
 head whose slot is parked waits until the drain has released that run, and
-is then judged again. An arrival 1 to 15 tags ahead of the lowest tag of its
-bucket that has not yet reached the bank is never released AHEAD. A traffic
-manager should plan for about 69% of full rate while most of a pipe's
-traffic is reordered, and for full rate on in-order traffic.
+is then judged again. Falling blocks meet this once for each block of each
+bucket. An arrival 1 to 15 tags ahead of the lowest tag of its bucket that has
+not yet reached the bank is never released AHEAD, unless an earlier tag of its
+bucket was released AHEAD and the reference still waits at that tag. A
+traffic manager should plan for about 53% of full rate (the lowest found) while
+most of a pipe's traffic is reordered, and possibly less on orders that were
+not measured, and for full rate on in-order traffic.
 
 Supply feed points
 ------------------

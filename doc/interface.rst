@@ -523,8 +523,9 @@ as advanced).
 Only the drain releases from a window, so no ORDERED release of a bucket
 overtakes a parked descriptor of that bucket. An arrival 1 to 15 tags ahead of
 the lowest tag of its bucket that has not yet reached the bank is never
-released AHEAD. It parks, unless its tag is already parked (DUPLICATE) or has
-been skipped after a timeout (LATE).
+released AHEAD, unless an earlier tag of its bucket was released AHEAD and the
+reference still waits at that tag. It parks, unless its tag is already parked
+(DUPLICATE) or has been skipped after a timeout (LATE).
 
 The drain works every cycle. Among the windows that are ready (the head slot
 is taken, or the timer has expired) it picks one in round-robin order. While

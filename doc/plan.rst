@@ -638,7 +638,7 @@ Figure                            Limit               Measured                  
 descriptors_per_kcycle            at least 3,960      4,000                       ``+test=workload``
 tag_latency_cycles                at most 8           2                           ``+test=workload``
 cut_through_cycles                at most 10 (idle)   8 idle, 10 worst under load ``+test=workload``
-reordered, lowest of the shapes   at least 3,960      2,768 (listed miss)         ``+test=reorder``
+reordered, lowest found          at least 3,960      2,111 (listed miss)       ``+test=reorder``
 ================================= =================== =========================== =====================
 
 The requirement of four descriptors in and four out per cycle with the lanes
@@ -665,14 +665,26 @@ reorder_half_swapped_4buckets_per_kcycle        four a lane and bank, blocks of 
 reorder_random16_per_kcycle                     one a lane and bank, blocks of 16 in          2,780
                                                 random order
 reorder_random16_4buckets_per_kcycle            four a lane and bank, the same blocks         2,856
+reorder_falling16_per_kcycle                    one a lane and bank, blocks of 16 in          2,111
+                                                falling order (15, 14, ..., 0)
+reorder_falling16_4buckets_per_kcycle           four a lane and bank, the same blocks         2,192
 =============================================== ======================================== ==========
 
-Reordered traffic is a listed miss. Almost every reordered descriptor goes
-through a window, so the drain carries almost every release and falls behind
-on some windows. An arrival 16 or more tags ahead of a window's head whose
-slot is parked then holds B2 until the drain has released that run, and the
-arrivals behind it wait. An arrival 1 to 15 tags ahead of the lowest tag of
-its bucket that has not yet reached the bank is never released AHEAD. Drain
+Reordered traffic is a listed miss, and the figures above hold for the
+workloads in the table only. Other orders that keep every tag within 15 of
+the lowest of its bucket not yet sent can go lower; the lowest found is
+blocks of 16 in falling order (2,111 with one bucket a lane and bank, 2,192 with
+four), and no figure is derived that holds for every such order. Almost every
+reordered descriptor goes through a window, so the drain carries almost every
+release and falls behind on some windows. An arrival 16 or more tags ahead of
+a window's head whose slot is parked then holds B2 until the drain has
+released that run, and the arrivals behind it wait. In falling blocks the
+first tag of each block (31, say) arrives while the head still stands on the
+parked run 0 to 15 that the drain is releasing, so B2 holds once for each
+block of each bucket. An arrival 1 to 15 tags ahead of the lowest tag of its
+bucket that has not yet reached the bank is never released AHEAD, unless an
+earlier tag of its bucket was released AHEAD and the reference still waits at
+that tag. Drain
 focus, which points the drain at the window of an operand 16 or more tags
 ahead, raised the run from 3,088 to 3,574 (``runs/reorder.rst``). A longer
 window reach (24 to 32 tags, so more slot memory for each window) would let
