@@ -249,6 +249,106 @@ proc trim_delay_cells {margin} {
   return $removed
 }
 
+# CLOCK SLEW
+# The tree builder sizes its buffers for skew, not for the slew that sign-off
+# reads on its extraction of the routed wires: on the bank's gated trees that
+# came out up to 1.5 times the estimate after the tree and 1.36 times the
+# router's own extraction, and on a gated tree of the top, whose wires detour
+# round the partitions, 1.75 times the estimate after the tree. The next
+# stepping's revision may not touch the tree, and its limit is 90 ps. So the
+# tree is sized to clock_slew_target, after the tree on the placement estimate
+# and again after global routing on the routes. Each tree buffer whose loads
+# see more than the target at the slow corner gets the next stronger buffer of
+# the ladder, pass by pass until no driver changes. Returns the number of
+# swaps; drivers at the ladder's top, and nets driven by other cells, are
+# listed and left as they are.
+set clock_slew_target 55
+set clock_buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc clock_tree_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] || [string match macro_clock_buffer_* $name]} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+# Worst slow-corner slew (ps) over the input pins on the net that an instance
+# pin drives.
+proc load_slew_max {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0.0
+  }
+  set worst 0.0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc repair_clock_slew {target parasitics} {
+  set db [ord::get_db]
+  set swaps 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    estimate_parasitics $parasitics
+    set changed 0
+    set stuck {}
+    foreach inst [clock_tree_buffers] {
+      set slew [load_slew_max [$inst findITerm Y]]
+      if {$slew <= $target} {
+        continue
+      }
+      set master_name [[$inst getMaster] getName]
+      regexp {^([^_]+)_(.*)$} $master_name -> base suffix
+      set step [lsearch -exact $::clock_buffer_ladder $base]
+      if {$step < 0 || $step + 1 >= [llength $::clock_buffer_ladder]} {
+        lappend stuck "[$inst getName] ($master_name, [format %.1f $slew] ps)"
+        continue
+      }
+      set stronger [$db findMaster "[lindex $::clock_buffer_ladder [expr {$step + 1}]]_$suffix"]
+      if {$stronger eq "NULL"} {
+        error "repair_clock_slew: no [lindex $::clock_buffer_ladder [expr {$step + 1}]]_$suffix"
+      }
+      $inst swapMaster $stronger
+      incr changed
+    }
+    incr swaps $changed
+    puts "clock slew pass $pass: $changed tree buffers made stronger"
+    if {$changed == 0} {
+      break
+    }
+  }
+  # Nets into the tree that no tree buffer drives (clock gates, ports).
+  foreach inst [clock_tree_buffers] {
+    set input [$inst findITerm A]
+    set driver [net_driver [$input getNet]]
+    if {$driver ne "" && ![string match clkbuf_* [$driver getName]]} {
+      set slew [load_slew_max $input]
+      if {$slew > $target} {
+        lappend stuck "net [[$input getNet] getName] from [$driver getName] ([format %.1f $slew] ps)"
+      }
+    }
+  }
+  foreach item [lsort -unique $stuck] {
+    puts "clock slew over [format %.0f $target] ps left: $item"
+  }
+  return $swaps
+}
+
 # MACRO CLOCK PINS
 
 # Takes the clock pins of every macro of a master off their nets, so the

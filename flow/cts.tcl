@@ -24,6 +24,8 @@ set_dont_use $barred_cells
 
 set_wire_rc -clock -layer M5
 source $flow/$level/clock.tcl
+set_propagated_clock [all_clocks]
+repair_clock_slew $clock_slew_target -placement
 estimate_parasitics -placement
 
 # PORT BUDGETS AFTER THE TREE

@@ -37,6 +37,7 @@ estimate_parasitics -global_routing
 # REPAIR ON ROUTED ESTIMATES
 
 global_route -start_incremental
+repair_clock_slew $clock_slew_target -global_routing
 repair_limits $slew_margin
 repair_setup
 repair_hold $hold_margin
