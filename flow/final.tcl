@@ -18,6 +18,64 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# ROUTING LEFT WITH VIOLATIONS
+# The route stage routes the nets of each violation again. Where the same
+# violation stands after its rounds (two neighbouring macro pins of the bank,
+# whose accesses the router chose the same way each time), the wires of every
+# net with a pin within a micron of it are taken off as well, so that the
+# router can reach those pins on other tracks.
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set route_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1]
+set left [route_violation_boxes $out/5_route.drc.rpt]
+for {set round 0} {[llength $left] > 0 && $round < 2} {incr round} {
+  set block [ord::get_db_block]
+  set names [route_violation_nets $out/[expr {$round == 0 ? "5_route" : "6_final.route"}].drc.rpt]
+  foreach box $left {
+    lassign $box x0 y0 x1 y1
+    set window [list [dbu [expr {$x0 - 1.0}]] [dbu [expr {$y0 - 1.0}]] [dbu [expr {$x1 + 1.0}]] [dbu [expr {$y1 + 1.0}]]]
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      if {[$inst_box xMax] < [lindex $window 0] || [$inst_box xMin] > [lindex $window 2]
+          || [$inst_box yMax] < [lindex $window 1] || [$inst_box yMin] > [lindex $window 3]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set pin_box [$iterm getBBox]
+        if {[$pin_box xMax] < [lindex $window 0] || [$pin_box xMin] > [lindex $window 2]
+            || [$pin_box yMax] < [lindex $window 1] || [$pin_box yMin] > [lindex $window 3]} {
+          continue
+        }
+        if {[$net getName] ni $names} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  global_route -start_incremental
+  set stripped 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  global_route -end_incremental
+  puts "final: round [expr {$round + 1}], [llength $left] violations left by routing, wires of $stripped nets near them routed again"
+  file delete $out/6_final.route.drc.rpt
+  detailed_route -output_drc $out/6_final.route.drc.rpt {*}$route_options
+  set left [route_violation_boxes $out/6_final.route.drc.rpt]
+}
+
 # FILL
 # Plain fillers only: decap cells put after routing can break spacing to
 # the wires.

@@ -182,6 +182,24 @@ proc route_violation_nets {path} {
   return $names
 }
 
+# Boxes {x0 y0 x1 y1} in microns of the violations in a router's report.
+proc route_violation_boxes {path} {
+  set boxes {}
+  if {![file exists $path]} {
+    return $boxes
+  }
+  set in [open $path]
+  while {[gets $in line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    } elseif {[string match "*bbox*" $line]} {
+      error "route_violation_boxes: a box line that this reader does not take: $line"
+    }
+  }
+  close $in
+  return $boxes
+}
+
 proc route_violations {path} {
   if {![file exists $path]} {
     return 0
