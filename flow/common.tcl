@@ -261,7 +261,10 @@ proc trim_delay_cells {margin} {
 # see more than the target at the slow corner gets the next stronger buffer of
 # the ladder, pass by pass until no driver changes. Returns the number of
 # swaps; drivers at the ladder's top, and nets driven by other cells, are
-# listed and left as they are.
+# listed and left as they are. The register files' clock buffers keep the
+# drive that attach_macro_clocks gave them: made stronger, they clocked the
+# bank's register files up to 63 ps ahead of its flops, and the skew inside
+# the bank reached 84.6 ps in flat timing, over the 60 ps limit.
 set clock_slew_target 55
 set clock_buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
@@ -269,7 +272,7 @@ proc clock_tree_buffers {} {
   set buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[string match clkbuf_* $name] || [string match macro_clock_buffer_* $name]} {
+    if {[string match clkbuf_* $name]} {
       lappend buffers $inst
     }
   }
@@ -347,6 +350,25 @@ proc repair_clock_slew {target parasitics} {
     puts "clock slew over [format %.0f $target] ps left: $item"
   }
   return $swaps
+}
+
+# MACRO PIN EDGES
+# Keeps a layer off a strip of the given width outside each macro's pin edge,
+# over the macro's height. Returns the number of strips.
+proc keep_layer_off_pin_edges {master_name layer_name width} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set strips 0
+  foreach inst [find_macros $master_name] {
+    set box [$inst getBBox]
+    if {[macro_pin_side $inst] eq "west"} {
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - [dbu $width]}] [$box yMin] [$box xMin] [$box yMax]
+    } else {
+      odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + [dbu $width]}] [$box yMax]
+    }
+    incr strips
+  }
+  return $strips
 }
 
 # MACRO CLOCK PINS

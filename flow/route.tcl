@@ -22,6 +22,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # DETAILED ROUTE
 
 set route_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1]
+# A level may keep a layer off the macros' pin edges (macro_pin_edge_keepout:
+# layer and width), so that the router reaches the pins on the pin layer.
+if {[info exists macro_pin_edge_keepout]} {
+  lassign $macro_pin_edge_keepout keepout_layer keepout_width
+  puts "route: [keep_layer_off_pin_edges $macro_master $keepout_layer $keepout_width] $keepout_layer strips on the macros' pin edges"
+}
+
 file delete $out/5_route.drc.rpt
 detailed_route -output_drc $out/5_route.drc.rpt {*}$route_options
 

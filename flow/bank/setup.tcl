@@ -33,9 +33,16 @@ set max_chain_length 1000
 set clock_max_skew 60
 set hold_margin 15                      ;# 5 ps more uncertainty later, 10 ps for routing and flat timing
 set slew_margin 25                      ;# percent of 120 ps, for a later 90 ps limit on data nets
-# A macro clock buffer is a copy of the tree's buffer above its nearest leaf;
+# A macro clock buffer is a copy of a tree buffer near its register file;
 # a BUFx8 copy drove one register file's two clock pins at 107.5 ps at SS
 # in sign-off, over the revision's 90 ps transition limit, which the
 # revision's repair may not mend on the clock tree. The weaker copies take
 # BUFx12, the drive of most others.
 set macro_clock_min_drive 12
+
+# The register files' pins stand 0.048 um apart on M4 at their edge. M5 stubs
+# that the router dropped at the edge broke M5's end-of-line keep-out between
+# neighbouring pins (3 to 24 left after the route stage's rounds, which
+# sign-off's routing check fails); with M5 kept off a 0.2 um strip outside the
+# pin edge the router reaches the pins on M4, and none is left.
+set macro_pin_edge_keepout {M5 0.2}
