@@ -92,8 +92,9 @@ if {$revision && [info exists ::eco_revision_hold_margin]} {
 
 global_route -start_incremental
 
-# Outside the revision, which may remove no cell, a delay cell comes off a
-# path under the setup margin where the hold slack through it, less the
+# Outside the revision, which may remove no cell, a delay cell, or a buffer
+# that hold repair put in (named hold*), comes off a path under the setup
+# margin where the hold slack through it, less the
 # cell's own shortest delay, stays eco_trim_reserve above the hold margin.
 # The reserve covers the rerouted wires and flat timing, which read hold at
 # FF 4 to 6 ps worse than the top's own timing. A fixed 45 ps in place of
@@ -156,7 +157,9 @@ set trimmed 0
 if {!$revision} {
   set names {}
   foreach inst [$block getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {[string match HB* $master_name]
+        || ([string match hold* [$inst getName]] && [string match BUF* $master_name])} {
       lappend names [$inst getName]
     }
   }
