@@ -181,7 +181,11 @@ puts "regions: [llength [$ingress_region getRegionInsts]] cells in the ingress, 
 # release stage in the channel east of it, level with the bank's port band.
 # Left free, the placer pulled them toward the ingress and their buses ran
 # along the strip under the banks. These fences hold through the whole global
-# placement.
+# placement. The cell that drives each stage register's D pin (the hold
+# multiplexer of a register with an enable) joins its fence: left out, it was
+# placed up to 52 um along the 7.3 um channel from its register, the loops
+# filled the channel's tracks, routes into the port band detoured round the
+# channel, and the top ended routing at -75.7 ps; fenced, +11.8 ps.
 
 proc port_band {master patterns margin} {
   set low 1e18
@@ -198,6 +202,29 @@ proc port_band {master patterns margin} {
   return [list [expr {[microns $low] - $margin}] [expr {[microns $high] + $margin}]]
 }
 
+# The cells that drive the D pins of the given registers, taken out of any
+# region they stand in; registers and partitions excepted.
+proc d_drivers {insts} {
+  set found {}
+  foreach inst $insts {
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$d getNet]]
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} {
+      continue
+    }
+    set region [$driver getRegion]
+    if {$region ne "NULL"} {
+      $region removeInst $driver
+    }
+    lappend found $driver
+  }
+  puts "regions: [llength $found] cells that drive stage registers join them"
+  return $found
+}
+
 set fences {}
 set index 0
 foreach bank $banks {
@@ -208,7 +235,11 @@ foreach bank $banks {
   lassign [port_band [$bank getMaster] {fp_*} $stage_reach] low high
   set crossbar [add_region crossbar_stage_$index [list [expr {$bank_left - $channel + $partition_halo}] \
     [expr {$bottom + $low}] [expr {$bank_left - $partition_halo}] [expr {$bottom + $high}]]]
-  foreach inst [cells_matching [list "g_bank\\\[$index\\\].u_crossbar_stage.*"]] {
+  set stage_cells [cells_matching [list "g_bank\\\[$index\\\].u_crossbar_stage.*"]]
+  foreach inst $stage_cells {
+    $crossbar addInst $inst
+  }
+  foreach inst [d_drivers $stage_cells] {
     $crossbar addInst $inst
   }
   lappend fences crossbar_stage_$index
@@ -219,7 +250,11 @@ foreach bank $banks {
     lassign [port_band [$bank getMaster] {enq_*} $stage_reach] low high
     set release [add_region release_stage_$index [list [expr {$bank_right_edge + $partition_halo}] \
       [expr {$bottom + $low}] [expr {$bank_right_edge + $channel - $partition_halo}] [expr {$bottom + $high}]]]
-    foreach inst [cells_matching [list "g_bank\\\[$index\\\].u_release_stage.*"]] {
+    set stage_cells [cells_matching [list "g_bank\\\[$index\\\].u_release_stage.*"]]
+    foreach inst $stage_cells {
+      $release addInst $inst
+    }
+    foreach inst [d_drivers $stage_cells] {
       $release addInst $inst
     }
     lappend fences release_stage_$index

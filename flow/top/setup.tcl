@@ -5,8 +5,7 @@ set core_margin_x 1.296                 ;# 24 sites, a whole number of M5 pitche
 set core_margin_y 2.16                  ;# 8 rows
 set edge_strip 5.4                      ;# top rows between the core edge and any partition
 set south_strip 16.2                    ;# under the bank row, where the ring, scan and release wires run
-set channel 12.6                        ;# between neighbouring banks at most, on the supply pitch (12.528 um); the
-                                        ;# stage registers, their repair buffers and the routes into the port bands share it
+set channel 11.52                       ;# between neighbouring banks at most, on the supply pitch
 set partition_step_x 0.576              ;# sites and M3, M5 and M7 tracks
 set partition_step_y 0.192              ;# M4 tracks and the reserved M6 tracks
 set partition_halo 1.08
