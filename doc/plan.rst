@@ -603,7 +603,7 @@ Run                     Covers
                         its block's first. Reports
                         reorder_descriptors_per_kcycle. Then tags 1, 0, 3, 2
                         and so on, one bucket a bank (review case S4), and the
-                        six workloads of the table below, each for 2,000
+                        eight workloads of the table below, each for 2,000
                         cycles after 300 of warm-up
 ``+test=backpressure``  one lane held for 200 cycles, and a lane held for five
                         timeout periods with a gap pending
@@ -620,7 +620,10 @@ Run                     Covers
 ``+test=ring``          every node's registers, core reset across an open
                         access, two accesses back to back, ring latency, a
                         TIMEOUT write across core resets of 4 to 25 cycles
-                        (the write is performed exactly when answered OK)
+                        (the write is performed exactly when answered OK),
+                        NODE_INFO reads of bank 0 and the tagger across core
+                        resets of 40, 1 and 2 cycles (a read answered OK
+                        before a long reset is answered OK after a short one)
 ``+test=statuses``      LATE, AHEAD and DUPLICATE, timeout skip, timer restart
 ``+test=random``        random mix of all traffic with random ``enq_ready``
 ``+test=window_reach``  tags 1 to 5, 0, 20, 6 to 19 and 21 to 45 of one bucket

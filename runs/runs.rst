@@ -75,6 +75,13 @@ rtl_check           rob_top     fix          +11.9      0         +3.0      -   
 rtl_check           rob_bank    sign-off     +18.1      0         +17.1     -          0          7,695.8
 rtl_check           rob_tagger  sign-off     +19.6      0         +16.6     -          0          3,128.7
 rtl_check           tagger ECO  sign-off     +19.6      0         +13.0     -          0          3,133.6
+clock_slew          rob_bank    6_final      +12.6      0         +17.6     4 (a)      0          7,740.3
+clock_slew          rob_tagger  6_final      +19.8      0         +17.4     0          0          3,056.1
+clock_slew          rob_top     6_final      +11.8      0         +17.0     0          0          10,062.9
+clock_slew          rob_top     fix          +13.5      0         +12.1     -          0          10,052.2
+clock_slew          bank ECO    eco          +11.9      0         +12.6     -          0          7,742.6
+clock_slew          tagger ECO  eco          +19.8      0         +12.4     -          0          3,065.2
+clock_slew          top ECO     eco          +14.0      0         +10.8     -          0          10,056.0
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,
@@ -82,7 +89,7 @@ reorder.rst, layout_close.rst, signoff_first.rst, layout_final.rst,
 signoff_final.rst, fix_top.rst, eco_revision.rst, signoff_revisions.rst,
 ir_top.rst, supply_pattern.rst, signoff_pattern.rst, partition_wiring.rst, signoff_closure.rst,
 revision_limits.rst, signoff_one_commit.rst, flat_port_timing.rst, signoff_release.rst,
-window_reach.rst, rtl_check.rst.
+window_reach.rst, rtl_check.rst, clock_slew.rst.
 The layout_ci row is the CI build of commit bb4531e, from which the repair
 stages start. Revision rows give hold with 10 ps of uncertainty. The
 flat_port_timing rows are the repair stage's own timing with the ports'
