@@ -68,7 +68,7 @@ bank, blocks of 16 in falling order) and 3,574 (eight buckets for each west
 lane and bank, blocks of 16 shuffled by three random swaps), against 4,000
 for in-order traffic. The plan, section Results, lists each workload. These
 figures hold for the measured workloads only: other orders within the same
-reach can go lower, and no figure is derived that holds for every such order.
+reach may go lower, and no figure is derived that holds for every such order.
 Swapped pairs (tags 1, 0, 3, 2 and so on) keep full rate.
 
 Almost every reordered descriptor passes through a window, and the drain

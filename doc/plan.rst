@@ -675,9 +675,9 @@ reorder_falling16_4buckets_per_kcycle           four a lane and bank, the same b
 
 Reordered traffic is a listed miss, and the figures above hold for the
 workloads in the table only. Other orders that keep every tag within 15 of
-the lowest of its bucket not yet sent can go lower; the lowest found is
-blocks of 16 in falling order (2,111 with one bucket a lane and bank, 2,192 with
-four), and no figure is derived that holds for every such order. Almost every
+the lowest of its bucket not yet sent may go lower; the lowest found is
+blocks of 16 in falling order (2,111 with one bucket a lane and bank, 2,192
+with four), and no figure is derived that holds for every such order. Almost every
 reordered descriptor goes through a window, so the drain carries almost every
 release and falls behind on some windows. An arrival 16 or more tags ahead of
 a window's head whose slot is parked then holds B2 until the drain has
@@ -687,9 +687,8 @@ parked run 0 to 15 that the drain is releasing, so B2 holds once for each
 block of each bucket. An arrival 1 to 15 tags ahead of the lowest tag of its
 bucket that has not yet reached the bank is never released AHEAD, unless an
 earlier tag of its bucket was released AHEAD and the reference still waits at
-that tag. Drain
-focus, which points the drain at the window of an operand 16 or more tags
-ahead, raised the run from 3,088 to 3,574 (``runs/reorder.rst``). A longer
+that tag. Drain focus, which points the drain at the window of an operand 16
+or more tags ahead, raised the run from 3,088 to 3,574 (``runs/reorder.rst``). A longer
 window reach (24 to 32 tags, so more slot memory for each window) would let
 these arrivals park instead of waiting, and we leave it open.
 

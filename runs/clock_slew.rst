@@ -157,3 +157,28 @@ area).
 Sign-off
 --------
 
+Whole runs (``signoff run signoff/NAME.toml --record``); the figures are
+in doc/margins.rst and runs/signoff.csv.
+
+================ ============ ====================================================
+Level            Verdict      Build and notes
+================ ============ ====================================================
+rob_bank         SIGNOFF PASS c27c409; 28 passed, mutants 30 of 30 and 18 of 20
+rob_bank_eco     SIGNOFF PASS c27c409; 29 passed, 36 cells added and 56 resized
+rob_tagger       SIGNOFF PASS 7895b4c, whose tagger layout c27c409 keeps (routed
+                              database, DEF, netlist and every other input the
+                              same; the GDS is written again with new time
+                              stamps); mutants 26 of 30 and 19 of 20
+rob_tagger_eco   SIGNOFF PASS 7895b4c, as above
+rob_top          not run      a whole run takes over two hours with the machine
+                              to itself
+rob_top_eco      not run      as above
+================ ============ ====================================================
+
+Two earlier runs of rob_bank and rob_bank_eco did not end: one pair was
+killed by the kernel for memory while a layout and a scan simulation ran
+beside them, and one pair lost its bench compile when the compiler
+processes of a scan simulation beside it were stopped. The bank's run on
+the layout before the register files' M5 strip failed its routing check on
+M5 end-of-line keep-out (Lef58EolKeepOut, Lef58SpacingEndOfLine) between
+net17324 and net5737 at (55.02, 239.93) um, the pins described above.
