@@ -182,3 +182,11 @@ processes of a scan simulation beside it were stopped. The bank's run on
 the layout before the register files' M5 strip failed its routing check on
 M5 end-of-line keep-out (Lef58EolKeepOut, Lef58SpacingEndOfLine) between
 net17324 and net5737 at (55.02, 239.93) um, the pins described above.
+
+rob_top's electrical, slack and clocks checks alone (``signoff run
+signoff/rob_top.toml --only electrical,slack,clocks``, its own output
+folder), on c27c409 with the pending rows of the two clock pins taken out:
+electrical passes (13 of 13; worst transition 91.8 ps at SS on a data pin,
+``_46458_/A``, clock buffer inputs 68.4 ps at TT) and slack passes (36 of
+36). The run was started so that the top's clock fix had a sign-off reading
+in this session; it is no whole run.
