@@ -190,3 +190,9 @@ electrical passes (13 of 13; worst transition 91.8 ps at SS on a data pin,
 ``_46458_/A``, clock buffer inputs 68.4 ps at TT) and slack passes (36 of
 36). The run was started so that the top's clock fix had a sign-off reading
 in this session; it is no whole run.
+
+rob_top_eco's electrical, slack and clocks checks alone, the same way:
+electrical passes against the revision's 90 ps (13 of 13; worst 77.9 ps at
+SS on ``load_slew24916/A``, clock buffer inputs 68.4 ps at TT) and slack
+passes (36 of 36) with the revision's 10 ps of hold uncertainty. The clocks
+check of either run had not ended when this record was written.
