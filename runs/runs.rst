@@ -82,6 +82,11 @@ clock_slew          rob_top     fix          +13.5      0         +12.1     -   
 clock_slew          bank ECO    eco          +11.9      0         +12.6     -          0          7,742.6
 clock_slew          tagger ECO  eco          +19.8      0         +12.4     -          0          3,065.2
 clock_slew          top ECO     eco          +14.0      0         +10.8     -          0          10,056.0
+clock_slew          rob_bank    sign-off     +9.6       0         +16.9     -          0          7,740.3
+clock_slew          rob_tagger  sign-off     +25.8      0         +17.4     -          0          3,056.1
+clock_slew          rob_top     sign-off     +18.3      0         +12.8     -          0          10,052.2
+clock_slew          bank ECO    sign-off     +8.0       0         +11.9     -          0          7,742.6
+clock_slew          tagger ECO  sign-off     +25.2      0         +12.4     -          0          3,065.2
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,

@@ -111,21 +111,31 @@ rob_tagger_eco,timed_endpoints,16034
 rob_tagger_eco,wire_length_um,109876
 rob_top,bench_cut_through_cycles,10
 rob_top,bench_descriptors_per_kcycle,4000
+rob_top,bench_reorder_all_swapped_4buckets_per_kcycle,2869
+rob_top,bench_reorder_all_swapped_per_kcycle,2768
+rob_top,bench_reorder_blocks64_per_kcycle,2978
 rob_top,bench_reorder_descriptors_per_kcycle,3574
+rob_top,bench_reorder_falling16_4buckets_per_kcycle,2192
+rob_top,bench_reorder_falling16_per_kcycle,2111
+rob_top,bench_reorder_half_swapped_4buckets_per_kcycle,3299
+rob_top,bench_reorder_random16_4buckets_per_kcycle,2856
+rob_top,bench_reorder_random16_per_kcycle,2780
+rob_top,bench_ring_latency_core_in_reset_cycles,10
+rob_top,bench_ring_latency_performed_cycles,13
 rob_top,bench_tag_latency_cycles,2
-rob_top,cell_area_um2,9916.22
+rob_top,cell_area_um2,10052.2
 rob_top,core_area_um2,203903
 rob_top,die_area_um2,207510
 rob_top,excepted_endpoints,192
 rob_top,exceptions,14
-rob_top,hold_slack_ns,0.011595
+rob_top,hold_slack_ns,0.012828
 rob_top,max_delays_ns,0.851
 rob_top,period_ns,0.851
-rob_top,power_mw,552.338
-rob_top,setup_slack_ns,6e-06
-rob_top,synth_cells,31984
+rob_top,power_mw,549.985
+rob_top,setup_slack_ns,0.01826
+rob_top,synth_cells,32313
 rob_top,timed_endpoints,64878
-rob_top,wire_length_um,883139
+rob_top,wire_length_um,871614
 rob_top_eco,bench_cut_through_cycles,10
 rob_top_eco,bench_descriptors_per_kcycle,4000
 rob_top_eco,bench_reorder_descriptors_per_kcycle,3574
