@@ -1,5 +1,5 @@
 Clock trees for the revision's slew, a read across a short core reset, the top's channels and the bank's macro pins
-==================================================================================================================
+===================================================================================================================
 
 On the build of 8b396a9 (runs/rtl_check.rst) rob_top failed sign-off's
 electrical check on two leaf buffers of one gated tree (129.8 ps against
