@@ -227,7 +227,10 @@ that checker over the whole die at once was stopped by the kernel at
 24.6 GB. The marked places were not studied further.
 
 rob_top_eco has no whole run: at the same speed it takes about four hours,
-and it did not fit after the base top's run.
+and it did not fit after the base top's run. Its routing check alone
+(``--only routing -j 8``, its own output folder) passes (6 of 6) in about
+40 minutes; its first pass marked 187 places in strips of 17 um cells, its
+second 37 in strips of 21 um cells.
 
 rob_top's electrical, slack and clocks checks alone (``signoff run
 signoff/rob_top.toml --only electrical,slack,clocks``, its own output
