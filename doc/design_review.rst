@@ -369,10 +369,11 @@ finding repeats a P finding, its row names it.
      - fixed at b8fb1f4, where every level of both revisions passed its
        whole sign-off run from one build with an empty build folder. The
        top's repair and the revisions changed after it (flat timing across
-       the hierarchy and the ``fp_*`` inputs' setup), and the release build
-       of cc8e9f9 has its release runs of every level but rob_top_eco; open
-       until that one has run
-     - ``runs/signoff_one_commit.rst``, ``runs/signoff_release.rst``
+       the hierarchy and the ``fp_*`` inputs' setup), and the RTL changed
+       after it. On the current RTL every level of both revisions passes
+       its whole sign-off run on one build of c27c409; its record does not
+       say whether that build began with an empty build folder
+     - ``runs/signoff_one_commit.rst``, ``runs/clock_slew.rst``
    * - C4
      - minor
      - The plan gave the partitions' M6 supply set as repeating every

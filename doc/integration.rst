@@ -179,16 +179,17 @@ Remaining margins
 The sign-off margins of every level of both revisions, setup and hold in
 each mode at SS and FF, transitions, port-register skew, IR drop on each
 rail against its share, utilization and power, are in ``doc/margins.rst``,
-written by ``scripts/signoff_margins.py`` from the release runs on the build
-of commit cc8e9f9 (``runs/signoff_release.rst``); the revision's top has had
-its slack check alone. The thinnest are the top's, all on ``fp_*`` inputs:
-setup +3.4 ps at SS on ``fp_tag[12]`` and hold +9.3 ps at FF on
-``fp_desc[245]`` in the base revision, and in the revision setup +7.8 ps on
-``fp_tag[12]`` and hold +4.6 ps on ``fp_desc[72]`` (slack check alone).
-Sign-off reads these paths 6 to 10 ps worse than the layout's repair stage,
-whose ports' reference it takes, as sign-off does, on extracted clock
-arrivals (``runs/flat_port_timing.rst``); a chip that moves the ``fp_*``
-budgets by more than a few picoseconds should expect to repair them.
+written by ``scripts/signoff_margins.py`` from the whole sign-off runs on
+the build of commit c27c409 (``runs/clock_slew.rst``). The thinnest are the
+top's: setup +18.3 ps at SS from ``fp_bucket[19]`` and hold +12.8 ps at FF
+from ``enq_ready[0]`` in the base revision, and in the revision setup
++22.3 ps from ``fp_desc[156]`` and hold +11.6 ps at FF between two
+registers of the top's egress stage of bank 1, with its 10 ps of hold
+uncertainty. On an earlier build, sign-off read the ``fp_*`` input paths 6
+to 10 ps worse than the layout's repair stage, whose ports' reference it
+takes, as sign-off does, on extracted clock arrivals
+(``runs/flat_port_timing.rst``); a chip that moves the port budgets by more
+than a few picoseconds should expect to repair them.
 
 The figures that the sign-off command does not judge come from the project's
 own checks on the same build:
@@ -196,25 +197,27 @@ own checks on the same build:
 ==================================== ================== ==================
 Figure (limit)                       Base               Revision
 ==================================== ================== ==================
-Flat setup at SS (0)                 +13.2 ps           +1.3 ps
-Flat hold at SS (0)                  +14.1 ps           +18.5 ps
-Flat hold at FF (0)                  +1.2 ps            +3.7 ps
-Skew across the hierarchy, SS (120)  80.0 ps            80.0 ps
-Skew across the hierarchy, FF        52.7 ps            52.7 ps
-Skew inside the bank, SS (60)        55.6 ps            56.3 ps
-Skew inside the tagger, SS (60)      41.8 ps            41.8 ps
-SLVT share, bank/tagger/top (35%)    14.6/3.6/13.7%     14.7/3.7/13.6%
-Hold-buffer area (7%)                1.02/6.40/3.55%    1.03/6.83/3.62%
-Cells added or resized (3%)          -                  0.14/1.04/0.91%
-Furthest move (two rows)             -                  1 row (bank)
+Flat setup at SS (0)                 +12.6 ps           +12.3 ps
+Flat hold at SS (0)                  +33.5 ps           +28.5 ps
+Flat hold at FF (0)                  +7.9 ps            +2.8 ps
+Skew across the hierarchy, SS (120)  78.2 ps            78.2 ps
+Skew across the hierarchy, FF        73.5 ps            73.5 ps
+Skew inside the bank, SS (60)        43.3 ps            43.3 ps
+Skew inside the tagger, SS (60)      35.2 ps            35.3 ps
+SLVT share, bank/tagger/top (35%)    17.4/3.0/14.6%     17.4/3.0/14.7%
+Hold-buffer area (7%)                2.11/5.76/4.10%    2.13/6.11/4.14%
+Cells added or resized (3%)          -                  0.14/0.87/0.48%
+Furthest move (two rows)             -                  1.6 rows (top)
 ==================================== ================== ==================
 
 Flat timing (``make flat-timing``, ``REVISION=eco`` for the revision) reads
 every level's netlist and extraction together, and fails on negative setup
-or hold as on skew. Its thinnest ends are port paths: setup on the
-``tag_rsp_*`` outputs (+3.7 ps at SS in both revisions) and hold at FF
-(+14.3 ps in the base, +12.0 ps in the revision). The top's own timing reads
-those outputs' setup about 35 ps better than flat timing, because its
+or hold as on skew. Its thinnest ends on the build of c27c409 are setup at
+SS inside a bank, from the drain arbiter to a slot memory's read address
+(+12.6 ps, +12.3 ps in the revision), and hold at FF on the
+``tag_rsp_bucket[5]`` output (+7.9 ps, +2.8 ps in the revision). The top's
+own timing reads the ``tag_rsp_*`` outputs' setup about 35 ps better than
+flat timing, because its
 reference register shares that much clock path with the tagger's clock pin,
 so the base repair takes hold cells off them by that allowance
 (``runs/rtl_check.rst``). A flat port slack depends on which register

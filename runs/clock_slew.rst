@@ -182,7 +182,7 @@ rob_bank_eco     SIGNOFF PASS c27c409; 29 passed, 36 cells added and 56 resized
 rob_tagger       SIGNOFF PASS c27c409; 28 passed, mutants 26 of 30 and 19 of 20
 rob_tagger_eco   SIGNOFF PASS c27c409; 29 passed, 164 cells added and 42 resized
 rob_top          SIGNOFF PASS c27c409; 29 passed, mutants 30 of 30 and 20 of 20
-rob_top_eco      not run      its electrical and slack checks alone pass (below)
+rob_top_eco      SIGNOFF PASS c27c409; 30 passed, mutants 30 of 30 and 20 of 20
 ================ ============ ====================================================
 
 The tagger's two runs were first made on the build of 7895b4c, whose
@@ -226,11 +226,38 @@ cell grid, marked the same 55 places as the first pass. A first run of
 that checker over the whole die at once was stopped by the kernel at
 24.6 GB. The marked places were not studied further.
 
-rob_top_eco has no whole run: at the same speed it takes about four hours,
-and it did not fit after the base top's run. Its routing check alone
-(``--only routing -j 8``, its own output folder) passes (6 of 6) in about
-40 minutes; its first pass marked 187 places in strips of 17 um cells, its
-second 37 in strips of 21 um cells.
+rob_top_eco's routing check alone (``--only routing -j 8``, its own
+output folder) passed (6 of 6) in about 40 minutes; its first pass marked
+187 places in strips of 17 um cells, its second 37 in strips of 21 um
+cells.
+
+rob_top_eco's first whole run on this build, alone on the machine with
+six cores (``-j 6``), was killed by the kernel for memory 19 minutes in,
+after its coverage check, while its later checks started side by side:
+the machine's 47 GB were used up (read once a minute) with nothing else
+running. A 32 GB swap file was then added to the machine, outside the
+repository, and the run was started again the same way. That run took
+12,022 s (about three hours twenty minutes), used up to about 44 GB of
+memory and none of the swap file (read every 30 seconds), and ends::
+
+    PASS  sdc          23 of 23 items passed, 8811 s
+    PASS  ir           2 of 2 items passed, 11277 s
+    PASS  routing      6 of 6 items passed, 12022 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       28 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rob_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +22.3 ps (SS, ``fp_desc[156]``), hold +11.6 ps (FF, with the
+revision's 10 ps of hold uncertainty, between two registers of the top's
+egress stage of bank 1), worst transition 77.9 ps against the revision's
+90 ps, IR drop 0.63% on VDD and 0.37% on VSS, mutants 30 of 30 and 20 of
+20, coverage 99.4% of lines and 98.5% of branches. Its levels check took
+the partitions' runs on this build. As in the routing check run alone,
+the routing check's first pass of strips marked 187 places (counted in
+its strip reports) and its second 37, and the check passed.
 
 rob_top's electrical, slack and clocks checks alone (``signoff run
 signoff/rob_top.toml --only electrical,slack,clocks``, its own output

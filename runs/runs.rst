@@ -87,6 +87,7 @@ clock_slew          rob_tagger  sign-off     +25.8      0         +17.4     -   
 clock_slew          rob_top     sign-off     +18.3      0         +12.8     -          0          10,052.2
 clock_slew          bank ECO    sign-off     +8.0       0         +11.9     -          0          7,742.6
 clock_slew          tagger ECO  sign-off     +25.2      0         +12.4     -          0          3,065.2
+clock_slew          top ECO     sign-off     +22.3      0         +11.6     -          0          10,056.0
 =================== =========== ============ ========== ========= ========= ========== ========== ===========
 
 Records: synth_first.rst, place_first.rst, bank_timing.rst, route_first.rst,

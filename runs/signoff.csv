@@ -138,19 +138,29 @@ rob_top,timed_endpoints,64878
 rob_top,wire_length_um,871614
 rob_top_eco,bench_cut_through_cycles,10
 rob_top_eco,bench_descriptors_per_kcycle,4000
+rob_top_eco,bench_reorder_all_swapped_4buckets_per_kcycle,2869
+rob_top_eco,bench_reorder_all_swapped_per_kcycle,2768
+rob_top_eco,bench_reorder_blocks64_per_kcycle,2978
 rob_top_eco,bench_reorder_descriptors_per_kcycle,3574
+rob_top_eco,bench_reorder_falling16_4buckets_per_kcycle,2192
+rob_top_eco,bench_reorder_falling16_per_kcycle,2111
+rob_top_eco,bench_reorder_half_swapped_4buckets_per_kcycle,3299
+rob_top_eco,bench_reorder_random16_4buckets_per_kcycle,2856
+rob_top_eco,bench_reorder_random16_per_kcycle,2780
+rob_top_eco,bench_ring_latency_core_in_reset_cycles,10
+rob_top_eco,bench_ring_latency_performed_cycles,13
 rob_top_eco,bench_tag_latency_cycles,2
-rob_top_eco,cell_area_um2,9918.1
+rob_top_eco,cell_area_um2,10056
 rob_top_eco,core_area_um2,203903
 rob_top_eco,die_area_um2,207510
-rob_top_eco,eco_changed_pct,1.20761
+rob_top_eco,eco_changed_pct,0.630798
 rob_top_eco,excepted_endpoints,192
 rob_top_eco,exceptions,14
-rob_top_eco,hold_slack_ns,0.004612
+rob_top_eco,hold_slack_ns,0.011619
 rob_top_eco,max_delays_ns,0.851
 rob_top_eco,period_ns,0.851
-rob_top_eco,power_mw,552.351
-rob_top_eco,setup_slack_ns,0.001582
-rob_top_eco,synth_cells,31984
+rob_top_eco,power_mw,549.999
+rob_top_eco,setup_slack_ns,0.022269
+rob_top_eco,synth_cells,32313
 rob_top_eco,timed_endpoints,64878
-rob_top_eco,wire_length_um,883158
+rob_top_eco,wire_length_um,871670
